@@ -1,0 +1,611 @@
+List-mode histogrammer specification
+====================================
+
+The list-mode histogrammer (``lmh_top``) turns coincidence events into a
+motion-corrected, randoms-subtracted preview sinogram of 32 radial by 32
+angular by 8 plane bins. It takes one 48-bit event in every ``clk_core``
+cycle, looks up the transaxial coordinates of both crystals, moves both
+endpoints by a rigid motion transform, finds the angle and radial offset of
+the line of response by CORDIC, splits the event into eight trilinear
+weights and adds them into eight two-port SRAM banks. Delayed events
+subtract. Software starts a readout over APB, and the bins then leave on a
+32-bit stream that clears each bin as it is read.
+
+The block is built in IHP SG13G2 as one flat level. ``clk_core`` runs at
+100 MHz and ``pclk`` at 40 MHz, asynchronous to each other.
+
+The ports and registers are listed in the interface description
+(*List-mode histogrammer interface*). This document gives the function,
+every number that verification needs, the pipeline, the floorplan and the
+clocking.
+
+Normal operation
+----------------
+
+Software loads the two coordinate tables and the calibration registers,
+writes the motion coefficients, and sets ``CTRL.ingest``. From then on
+``ev_ready`` is high in every cycle, and every event that is offered is
+accepted. An accepted event updates up to eight bins about
+``16 + N`` cycles later, where ``N`` is the number of CORDIC iterations.
+At the end of a frame software writes ``CTRL.readout``. The block stops
+taking events, waits until the pipeline is empty, and sends all 8192 bins
+in bin order on the readout stream, clearing each one. ``ev_ready`` returns
+when the last bin has been taken.
+
+Event word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - [8:0]
+     - crystal A
+     - transaxial index, address into table A
+   * - [15:9]
+     - ring A
+     - gives z of endpoint A
+   * - [24:16]
+     - crystal B
+     - transaxial index, address into table B
+   * - [31:25]
+     - ring B
+     - gives z of endpoint B
+   * - [32]
+     - delayed
+     - 1 for a delayed (random) coincidence, whose weights subtract
+   * - [33]
+     - marker
+     - transform-swap marker
+   * - [47:34]
+     - time of flight
+     - not read by the preview
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+which rounds towards minus infinity. No intermediate value in this section
+overflows with the widths given, so every formula can be evaluated with
+unbounded integers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - crystal coordinate x, y (table word bits [11:0] and [27:16])
+     - signed 12-bit integer, in coordinate units
+   * - ring pitch (``RING_PITCH[7:0]``)
+     - unsigned 8-bit integer, coordinate units per ring
+   * - ring offset (``RING_OFFSET[11:0]``)
+     - signed 12-bit integer, coordinate units
+   * - rotation coefficient r\ :sub:`ij`
+     - signed 12-bit, 10 fraction bits (1.0 = 1024)
+   * - translation t\ :sub:`x`, t\ :sub:`y`, t\ :sub:`z`
+     - signed 12-bit integer, coordinate units
+   * - transformed coordinate
+     - signed 15-bit integer
+   * - CORDIC angle
+     - signed 15-bit, 180 degrees = 2\ :sup:`14`
+   * - radial scale (``RADIAL_SCALE[15:0]``)
+     - unsigned 16-bit, 16 fraction bits, bins per raw radial unit
+   * - axial scale (``AXIAL_SCALE[15:0]``)
+     - unsigned 16-bit, 16 fraction bits, planes per coordinate unit
+   * - axial offset (``AXIAL_OFFSET[15:0]``)
+     - signed 16-bit, 8 fraction bits, planes
+   * - bin position (radial, angular, axial)
+     - integer index and 8-bit fraction
+   * - corner weight
+     - unsigned, 16 fraction bits (0x10000 = 1.0)
+   * - bin
+     - signed 32-bit, 16 fraction bits (one count = 0x10000)
+
+Ring to z
+~~~~~~~~~
+
+For each endpoint, ``z = (ring * RING_PITCH + RING_OFFSET) mod 4096``,
+taken as a signed 12-bit value. Software keeps the result in range.
+
+Motion transform
+~~~~~~~~~~~~~~~~
+
+Both endpoints are moved by the active coefficient set. For an endpoint
+(x, y, z)::
+
+    x' = ((r00*x + r01*y + r02*z + 512) >>> 10) + tx
+    y' = ((r10*x + r11*y + r12*z + 512) >>> 10) + ty
+    z' = ((r20*x + r21*y + r22*z + 512) >>> 10) + tz
+
+Each result fits 15 bits, since three products of at most 2\ :sup:`22`
+each, shifted by 10, plus a 12-bit translation stay below 2\ :sup:`14` in
+magnitude.
+
+Line of response
+~~~~~~~~~~~~~~~~
+
+With A' and B' the moved endpoints::
+
+    dx = xB' - xA',  dy = yB' - yA'
+    if dx < 0:  dx = -dx,  dy = -dy
+    zm = (zA' + zB') >>> 1
+
+The line is undirected, so turning its direction into the right half-plane
+changes nothing, and keeps the vectoring angle within plus or minus 90
+degrees.
+
+CORDIC
+~~~~~~
+
+Vectoring runs on (x, y) = (dx, dy), and endpoint A' = (ax, ay) is rotated
+by the same micro-rotations. x, y, ax and ay are signed 18-bit, the angle
+``phi`` is signed 15-bit and starts at 0. For i = 0 to N - 1::
+
+    if y >= 0:
+        x, y   = x + (y >>> i),   y - (x >>> i)
+        ax, ay = ax + (ay >>> i), ay - (ax >>> i)
+        phi    = phi + atan[i]
+    else:
+        x, y   = x - (y >>> i),   y + (x >>> i)
+        ax, ay = ax - (ay >>> i), ay + (ax >>> i)
+        phi    = phi - atan[i]
+
+All four updates use the values from before the iteration.
+``atan[i] = round(atan(2^-i) * 2^14 / pi)``, which gives 4096, 2418, 1278,
+649, 326, 163, 81, 41, 20, 10, 5, 3 and 1 for i = 0 to 12.
+
+After N iterations ``phi`` is the line's direction and ``ay`` is the signed
+distance of the line from the origin times the CORDIC gain
+K = 1.6467592 (N = 10) to 1.6467602 (N = 13). The gain is left in the
+data and is folded into ``RADIAL_SCALE`` by software.
+
+The number of iterations is a build parameter, ``CORDIC_ITERATIONS``, from
+10 to 13. It is set to 10 (see Size). Ten iterations resolve the angle to
+0.1 degree, against angular bins of 5.6 degrees.
+
+Bin map
+~~~~~~~
+
+Fold the angle into 0 to 180 degrees::
+
+    if phi < 0:  theta = phi + 16384,  s = -ay
+    else:        theta = phi,          s = ay
+
+theta lies in 0 to 16383. Then::
+
+    a     = theta[13:9]                     angular index, 0 to 31
+    fa    = theta[8:1]                      angular fraction
+    rpos  = ((s * RADIAL_SCALE) >>> 8) + 3968
+    r     = rpos >>> 8,   fr = rpos[7:0]    radial index and fraction
+    ppos  = ((zm * AXIAL_SCALE) >>> 8) + AXIAL_OFFSET
+    p     = ppos >>> 8,   fp = ppos[7:0]    plane index and fraction
+
+3968 is 15.5 bins with 8 fraction bits. Bin centres lie on whole positions
+and the centre of the radial range is fixed at 15.5, so that a line at
+angle theta + 180 degrees, which is the same line with s negated, has the
+radial position 31 - rpos. r and p are not limited; corners outside the
+sinogram are dropped below.
+
+Weights
+~~~~~~~
+
+Each axis has two weights, ``w0 = 256 - f`` and ``w1 = f``, for fr, fa and
+fp. For the corner (i, j, k) in {0, 1}\ :sup:`3`::
+
+    c[i][j][k] = (wr[i] * wa[j] * wp[k]) >> 8     for every corner but (0,0,0)
+    c[0][0][0] = 0x10000 - (sum of the other seven)
+
+so that the eight weights sum to exactly 0x10000 (one count) before any
+corner is dropped. An event at a bin centre (all fractions 0) gives
+c[0][0][0] = 0x10000 and seven zero weights.
+
+Corner (i, j, k) goes to the bin::
+
+    rc = r + i,  ac = a + j,  pc = p + k
+    if ac == 32:  ac = 0,  rc = 31 - rc        angular wrap with radial mirror
+
+The corner is dropped when r + i is outside 0 to 31 or p + k is outside 0
+to 7. A corner with weight 0 that is not dropped is still applied (it adds
+0). The value applied is +c for a prompt event and -c for a delayed one,
+as a signed 32-bit number. The weight stage is the only place where the
+delayed flag changes the sign; the banks always add.
+
+An event whose eight corners are all dropped is counted in ``CNT_DROPPED``.
+
+Banks
+~~~~~
+
+Bin (rc, ac, pc) has the bin number ``n = pc*1024 + ac*32 + rc``. It lies in
+bank ``b = {pc[0], ac[0], rc[0]}`` (pc[0] the most significant bit) at the
+address ``{pc[2:1], ac[4:1], rc[4:1]}``. The eight corners of one event
+differ in the parity of r, a and p, also across the wrap (31 - rc has the
+other parity of rc), so they never share a bank.
+
+Each bank applies its updates one per cycle, in event order::
+
+    bin = clamp(bin + value),  clamp to -2^31 .. 2^31 - 1
+
+The clamp makes the order of updates visible in the bins, so the order is
+part of the function: the result of a bank is the in-order saturated sum.
+
+Frame length
+~~~~~~~~~~~~
+
+A bin holds plus or minus 32,768 counts. At the full rate of 100 M events/s
+a bin that takes every event (weight 1.0 each) saturates after 327.7 us.
+With events spread evenly over the 8192 bins the sum of all bins grows by
+one count an event, so the bins saturate after 8192 x 32768 / 10^8 =
+2.68 s. Frames of preview must be kept shorter than that, or the bins
+saturate and the clamp holds them.
+
+Pipeline
+--------
+
+Every stage is a register, and the pipeline never stalls. An event
+accepted at clock edge E0 (``ev_valid`` and ``ev_ready`` high before that
+edge) is held in these registers after the edges listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - register contents
+   * - E0
+     - ingest
+     - event word, valid
+   * - E1
+     - lookup
+     - address register: crystal indices to both coordinate SRAMs, rings
+   * - E2
+     - lookup
+     - SRAM input registers (inside the macros); ring times pitch
+   * - E3
+     - lookup
+     - read registers: xA, yA, xB, yB, zA, zB
+   * - E4 to E6
+     - transform
+     - products; sums; rounding and translation (two lanes)
+   * - E7
+     - LOR
+     - dx, dy, ax, ay, zm
+   * - E8 to E(7+N)
+     - CORDIC
+     - one iteration an edge
+   * - E(8+N), E(9+N)
+     - bin map
+     - fold and scale products; indices and fractions
+   * - E(10+N) to E(12+N)
+     - weights
+     - axis products; corner products; final weights, signs, drops
+   * - E(13+N)
+     - crossbar
+     - one update a bank: valid, address, value, delayed flag
+   * - E(14+N)
+     - bank
+     - port A input registers (inside the macros)
+   * - E(15+N)
+     - bank
+     - read register, forward hits
+   * - E(16+N)
+     - bank
+     - port B input registers (the write), forward register 1
+
+The coefficient set is read at E4, so a swap takes effect for the marker
+event itself. The bin update leaves the crossbar register at E(13+N) and is
+written by the SRAM at E(16+N), 3 cycles later, within the limit of 4.
+``CNT_DROPPED`` counts an event at E(13+N), from a flag that the weight
+stage registers at E(12+N); ``CNT_ACCEPTED``, ``CNT_DELAYED`` and
+``CNT_MARKER`` count it at E0.
+
+The pipeline is *drained* when no register from E0 to E(16+N) holds a
+valid event.
+
+Accumulate bank
+~~~~~~~~~~~~~~~
+
+Each bank is one RM_IHPSG13_2P_1024x32_c2_bm_bist. Port A only reads and
+port B only writes. An update that is in the crossbar register in cycle 0
+goes through these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - 0
+     - the crossbar register drives A_ADDR, the SRAM captures it at the end
+       of the cycle
+   * - 1
+     - the SRAM reads, A_DOUT is captured in the read register at the end
+       of the cycle. In parallel the address is compared with the update
+       one ahead and the update two ahead, and both hits are registered
+   * - 2
+     - the operand is forward register 1 on a hit one ahead, else forward
+       register 2 on a hit two ahead, else the read register. The value is
+       added, the sum clamped, and the result drives B_DIN and loads forward
+       register 1. Forward register 2 takes the old forward register 1
+   * - 3
+     - the SRAM writes (captured at the end of cycle 2)
+
+The SRAM returns no defined data for a read and a write of one address at
+the same edge, so the update two behind a write must take the forwarded
+value. Two forward registers cover every write still in flight. The
+one-cycle loop is forward register 1, the 3:1 operand mux, the 32-bit add,
+the clamp, and back to forward register 1 and the B_DIN pins. The hit
+selects come from registers, so no compare lies in the loop, and no timing
+exception applies to it.
+
+The clamp is a select between the sum, 0x7FFFFFFF and 0x80000000, chosen
+by the signs of the operand, the value and the sum.
+
+Readout
+-------
+
+``CTRL.readout`` starts a readout, ``CTRL.clear`` a clear. Either command
+first sets the block *busy*: ``ev_ready`` is low from the cycle after the
+command takes effect (see *Control*). The block then waits until the
+pipeline is drained.
+
+A readout then issues one read a cycle in bin order n = 0 to 8191, while
+the credit allows it. Bin n lies in the bank and at the address given in
+*Banks*. The value goes through the bank's read register, an 8:1 select and
+a register towards the east edge into an output FIFO of 6 words. The bin is
+written with zero by port B two cycles after its read address is
+registered. Words leave on ``ro_data`` with ``ro_valid``, and ``ro_last``
+marks bin 8191. A word is taken at a clock edge at which ``ro_valid`` and
+``ro_ready`` are both high.
+
+The read credit is a register, ``space``, set to 6 at the start of the
+readout. A read is issued in a cycle in which reads remain and ``space`` is
+above 0. At each edge ``space`` drops by one for a read issued in that cycle
+and rises by one for a word taken. So the FIFO can always hold every read
+in flight. Six words is the least that lets a readout run at one word a
+cycle, since a word enters the FIFO five edges after its issue cycle.
+
+A read issued in the cycle before edge e loads the read address register
+at e. The SRAM reads at e + 1, the read register takes the word at e + 2,
+the select register at e + 3, and the word enters the FIFO at e + 4. It is
+on ``ro_data`` from then on if the FIFO held nothing older. Port B writes
+zero to the bin at e + 2. The edge at which the word of bin 8191 is taken
+sets a register, and the readout ends, and the block leaves busy, at the
+next edge. ``ro_ready`` therefore reaches only the FIFO's pop, the credit
+and that register. ``ro_data`` and ``ro_last`` are 0 while ``ro_valid``
+is low.
+
+A clear writes zero to all eight banks at the addresses 0 to 1023, one
+address an edge, 1024 edges in all. The block leaves busy at the edge of
+the last write.
+
+Command sequence
+~~~~~~~~~~~~~~~~
+
+The core's command state is one of *idle*, *drain* (for a readout or a
+clear), *readout* and *clear*. It moves as follows, each step at one
+``clk_core`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state before the edge
+     - condition before the edge
+     - at the edge
+   * - idle
+     - the action edge of a readout or clear command
+     - drain, remembering the command
+   * - drain
+     - the pipeline is drained
+     - readout with n = 0 and ``space`` = 8, or clear with address 0
+   * - readout
+     - n < 8192 and ``space`` > 0
+     - read address register takes n, n advances
+   * - readout
+     - the word of bin 8191 was taken at the previous edge
+     - idle
+   * - clear
+     - every cycle
+     - the SRAMs write zero at the clear address, which advances; idle
+       after the write of address 1023
+
+``ev_ready`` is a register. At each edge it is loaded with 1 exactly when
+``CTRL.ingest`` is 1 and the state is idle, both as they stand after that
+edge, and the early reset (see *Resets*) was low before that edge. So it falls right after the action edge of a readout or
+clear command, or of a write that clears ``CTRL.ingest``, and rises right
+after the edge that returns the state to idle. An event offered in the
+cycle before the action edge is still accepted, and the drain waits for it.
+STATUS.busy is 1 whenever the state is not idle.
+
+Control
+-------
+
+Registers
+~~~~~~~~~
+
+All registers live in the ``clk_core`` domain, and APB reaches them through
+a four-phase handshake. The register map is in the interface description.
+The following rules give each access its outcome.
+
+* A register write takes effect at the edge at which the core acts on the
+  request (the *action edge*). A register read returns the value the
+  register had before the action edge.
+* A table access (addresses 0x0800 to 0x1FFC) is allowed only while
+  ``CTRL.ingest`` is 0 and neither the ingest register nor the lookup
+  address register holds a valid event. It is carried out on the SRAM
+  ports that the event path uses. Otherwise it ends with ``apb_slverr``
+  and no effect.
+* A write to a shadow coefficient while the swap is armed ends with
+  ``apb_slverr`` and no effect.
+* A readout or clear command while the block is busy, or a write with both
+  command bits set, ends with ``apb_slverr`` and no effect on any bit.
+* A write to a read-only register or to an address that holds no register
+  ends with ``apb_slverr`` and no effect; a read of such an address returns
+  0 with ``apb_slverr``.
+* Every access with ``apb_slverr`` returns ``apb_rdata`` = 0.
+* ``apb_addr[1:0]`` is ignored.
+
+Motion coefficient swap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes the twelve shadow coefficients and then sets
+``CTRL.swap_arm``. The first marker event that reaches E4 while the swap is
+armed copies the shadow set into the active set and is itself transformed
+with the new set. The same edge clears the arm. A marker with nothing
+armed changes nothing. Every marker is counted in ``CNT_MARKER``. Since
+the set is read at one stage only, each event is transformed by exactly
+one set. A second arm while armed changes nothing and is not an error.
+
+Clock crossing
+~~~~~~~~~~~~~~
+
+The APB slave in the ``pclk`` domain captures one transfer, holds its
+address, data and direction in registers without reset, and raises the
+request level. The core side synchronizes the request with two registers.
+It acts on a request when the synchronized request is high, its own
+acknowledge is low, and it has seen the synchronized request low since its
+own reset. At the action edge it carries out a register access and raises
+the acknowledge, with the read data and the error flag in registers
+without reset. A table access raises the acknowledge three edges after
+the action edge, once the SRAM has been read or written. The acknowledge
+falls at the first edge at which the synchronized request is low.
+
+The APB side synchronizes the acknowledge and the core's reset state with
+two registers each; both synchronizers are set to 1 by ``presetn``. Its
+state machine, one step a ``pclk`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - condition before the edge
+     - at the edge
+   * - wait (reset state)
+     - synchronized acknowledge low
+     - idle
+   * - idle
+     - ``apb_sel`` and ``apb_enable`` high, core in reset
+     - ``apb_ready`` 1, ``apb_slverr`` 1, ``apb_rdata`` 0; done
+   * - idle
+     - ``apb_sel`` and ``apb_enable`` high, core out of reset
+     - capture address, data and direction, raise the request; request
+   * - request
+     - core in reset
+     - ``apb_ready`` 1, ``apb_slverr`` 1, ``apb_rdata`` 0, drop the
+       request; done
+   * - request
+     - synchronized acknowledge high
+     - ``apb_ready`` 1, ``apb_slverr`` and ``apb_rdata`` from the core's
+       crossing registers, drop the request; done
+   * - done
+     - always
+     - ``apb_ready`` 0; wait
+
+"Core in reset" is the synchronized core reset state. ``apb_rdata`` and
+``apb_slverr`` are registers that change only when ``apb_ready`` rises,
+and are cleared by ``presetn``. ``apb_ready`` is therefore high for exactly
+one ``pclk`` cycle a transfer.
+
+On the core side, the action edge is an edge before which the
+synchronized request is high, the acknowledge is low, no table access is
+pending, and the synchronized request has been seen low since the core's
+reset. A register access raises the acknowledge at the action edge; a
+table access drives the SRAM from the lookup address register at the
+action edge, the SRAM captures it at the next edge, the read register takes
+the word at the edge after, and the acknowledge rises at the third edge
+after the action edge.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``presetn`` are active low and may be asserted at any
+time.
+
+* ``core_rst_n`` passes through a two-register synchronizer without
+  asynchronous clear, for both assertion and release, and then through one
+  more register, the core reset. Every ``clk_core`` register is reset
+  synchronously from the core reset. An asynchronous assertion could
+  otherwise reach an SRAM enable, address or data pin inside its setup
+  window and corrupt a stored bin. The synchronizer's output (the early
+  reset) clears only the ``ev_ready`` and ``ro_valid`` registers, one edge
+  ahead of the rest, so that no port offers or takes a transfer while the
+  logic behind it is in reset. Counting the edges after ``core_rst_n``
+  falls, ``ev_ready`` and ``ro_valid`` are low from the third edge and the
+  other registers are reset at the fourth. An event accepted at the third
+  edge is dropped at the fourth, like every event in flight.
+* The core reset drops every event in flight, ends a readout or clear,
+  empties the readout FIFO, sets the registers to their reset values
+  (``CTRL.ingest`` = 0), and leaves both coordinate tables and all bins as
+  they are. After ``core_rst_n`` rises, the early reset falls at the second
+  edge and the core reset at the third. The core reset state seen by the
+  APB side is the core reset register.
+* ``presetn`` clears the APB slave asynchronously and is released through a
+  two-register synchronizer. It resets only the APB slave. While the slave
+  is in reset ``apb_ready`` is low, and after reset it first waits for the
+  synchronized acknowledge to be low. An access issued in the first
+  ``pclk`` cycle after ``presetn`` rises waits and is then served.
+* The registers of the crossing that hold address, data, direction, read
+  data and error have no reset in either domain, so a reset of one domain
+  never changes a value that the other is about to sample.
+* ``scan_mode`` selects the reset ports in place of the synchronized resets.
+
+Minimum lengths: ``presetn`` 4 ``pclk`` cycles; ``core_rst_n`` the larger of
+16 ``clk_core`` cycles and 4 ``pclk`` cycles (160 ns at the nominal clocks),
+so that the APB side has seen the core reset and dropped its request before
+the core leaves reset.
+
+Clocks, clock gating and scan
+-----------------------------
+
+``clk_core`` is 10 ns and ``pclk`` 25 ns in function. In scan shift both
+run at 40 ns. The ``clk_core`` tree is balanced for the registers. The
+eighteen SRAM clock pins (A_CLK and B_CLK of every bank, A_CLK of each
+coordinate SRAM) sit on a shorter branch that leads the register clock by
+about 0.8 ns, which buys read margin and removes most hold buffers on the
+SRAM inputs. The ``ev_ready`` register sits on an early branch of its own
+with at most 2.2 ns of insertion delay at the slow corner, so that its
+output budget holds.
+
+Clock gates are the kit's sg13g2_slgcp_1 behind the wrapper
+``lmh_clock_gate``, with the scan enable on ``scan_en``. The data registers
+of each pipeline stage are gated by the stage's valid. A register that also
+captures SRAM data for table reads or readout is enabled by either use.
+Valid bits, the forward registers and control state are not gated.
+
+Full scan is inserted by the flow: eight chains, 0 to 6 on ``clk_core`` and
+7 on ``pclk``, ordered by location. No chain crosses clocks and none ends on
+a synchronizer's first stage. ``scan_out`` is tied low in the RTL.
+
+Size
+----
+
+The planned size is 32,000 cells. ``CORDIC_ITERATIONS`` is set at the
+first synthesis to the value from 10 to 13 that comes nearest; the
+figures are in the runs record.
+
+Floorplan
+---------
+
+The ten SRAMs have every pin on one long edge in Metal2 and block Metal1 to
+Metal4, so signals cross a row of macros only through a gap, and Metal5 is
+the only layer above them. The banks (685.49 x 385.37 um) stand in two
+rows: four along the north core edge with pins facing south and four along
+the south edge with pins facing north. The channel between the rows holds
+all logic. A 60 um corridor in the middle of the north row carries the
+APB, scan, reset and clock pins into the channel; the other gaps between
+banks are 10 um with a placement blockage. The coordinate SRAMs (416.64 x
+191.34 um) sit at the west end of the channel, one above the other with
+pins facing each other, with ingest and lookup between them and the event
+pins. Data flows west to east: lookup, transform, CORDIC, bin map and
+weights, with the crossbar at the channel centre under the corridor, each
+bank's logic in a band along its pin edge, and readout at the east edge.
+
+Event pins are on the west edge, readout pins on the east edge, APB, scan,
+resets and clocks on the north edge. Signals use Metal1 to Metal5. The
+power grid is Metal1 followpins, TopMetal1 straps north to south over the
+whole die and Metal5 straps east to west over every SRAM; TopMetal2 belongs
+to the chip and is not drawn.
+
+Utilization is the standard-cell area without fill, decap and taps plus the
+macro area, over the core area of the routed design. The die is a 3:2
+rectangle at 53% utilization, fixed at RTL freeze.

@@ -1,0 +1,127 @@
+source [file dirname [info script]]/common.tcl
+load_checkpoint 4_pdn.odb
+
+# PORT BUFFERS
+buffer_ports
+
+# PINS
+# A first placement without the pins lets the pin placer follow the logic, inside the edge ranges set at the floorplan.
+global_placement -skip_io -density $place_density
+
+# TIE CELLS
+# Synthesis leaves one tie of each kind per unit. Loads within reach of each other share a tie, up to the fanout
+# limit of 8, where the stock repair would give each of the 7,000 tied pins (mostly RESET_B) a tie of its own.
+proc share_ties {master_name port_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set reach [ord::microns_to_dbu 30]
+  set band [ord::microns_to_dbu 15.12]
+  set loads {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    lappend ties $inst
+    foreach iterm [[[$inst findITerm $port_name] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} continue
+      set box [$load getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set row [expr {$y / $band}]
+      lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
+    }
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set loads [lsort -integer -index 0 $loads]
+
+  set groups {}
+  set group {}
+  foreach load $loads {
+    lassign $load - - x y
+    if {[llength $group] == 8 || ([llength $group] > 0
+        && abs($x - [lindex $group 0 2]) + abs($y - [lindex $group 0 3]) > $reach)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  if {[llength $group] > 0} {
+    lappend groups $group
+  }
+
+  set count 0
+  foreach group $groups {
+    incr count
+    set tie [odb::dbInst_create $block $master ${prefix}_$count]
+    set net [odb::dbNet_create $block ${prefix}_${count}_net]
+    [$tie findITerm $port_name] connect $net
+    set x 0
+    set y 0
+    foreach load $group {
+      set iterm [lindex $load 4]
+      $iterm disconnect
+      $iterm connect $net
+      incr x [lindex $load 2]
+      incr y [lindex $load 3]
+    }
+    $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+  }
+
+  foreach inst $ties {
+    set net [[$inst findITerm $port_name] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "TIES [llength $loads] loads of $master_name share $count ties"
+}
+share_ties [lindex $tie_high 0] [lindex $tie_high 1] tie_high
+share_ties [lindex $tie_low 0] [lindex $tie_low 1] tie_low
+global_connect
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+global_connect
+
+# DETAILED PLACEMENT
+# Port buffers and ties pulled into the corridor must cross the full bank height (102 rows) to a legal row.
+detailed_placement -max_displacement {500 500}
+check_placement -verbose
+estimate_parasitics -placement
+
+# TIMING
+group_path -name inputs -from [all_inputs]
+group_path -name outputs -to [all_outputs]
+group_path -name sram_read -from [get_cells -filter "ref_name == $bank_master || ref_name == $table_master" *]
+group_path -name sram_write -to [get_cells -filter "ref_name == $bank_master || ref_name == $table_master" *]
+
+set timing_report $report_dir/5_place_timing.txt
+report_tns -digits 3 > $timing_report
+report_wns -digits 3 >> $timing_report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $timing_report
+report_checks -path_delay min -group_path_count 1 -digits 3 >> $timing_report
+report_design_area >> $timing_report
+report_tns -digits 3
+report_wns -digits 3
+
+# CONSTRAINED
+check_setup -unconstrained_endpoints > $report_dir/5_place_unconstrained.txt
+set unconstrained [string trim [read [set file [open $report_dir/5_place_unconstrained.txt]]][close $file]]
+if {$unconstrained ne ""} {
+  puts $unconstrained
+  error "unconstrained endpoints after placement"
+}
+
+# SUPPLIES
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_checkpoint 5_place.odb

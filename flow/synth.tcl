@@ -1,0 +1,62 @@
+yosys -import
+source [file dirname [info script]]/settings.tcl
+
+set out_dir $::env(LMH_BUILD)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# READ
+set slow_libs [corner_libs slow]
+foreach lib $slow_libs {
+  read_liberty -lib $lib
+}
+read_slang --ignore-assertions --keep-hierarchy --top $top {*}$::env(LMH_RTL_FILES)
+hierarchy -check -top $top
+
+# Each unit instantiated by the top keeps its own module until the size report is written.
+foreach unit [tee -q -s result.string select -list-mod $top/c:* %M] {
+  if {![rtlil::has_attr -mod $unit blackbox]} {
+    setattr -mod -set keep_hierarchy 1 $unit
+  }
+}
+
+# COARSE
+synth -top $top -flatten -run :fine -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# FINE
+synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
+
+# MAP
+set dont_use_args {}
+foreach cell $synth_dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+set lib_args {}
+foreach lib $slow_libs {
+  lappend lib_args -liberty $lib
+}
+dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use_args
+splitnets
+yosys rename -wire -suffix _reg {t:sg13g2_*}
+opt
+setundef -zero
+
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 6.0"
+close $constraints
+abc -script [file dirname [info script]]/abc.script {*}$lib_args {*}$dont_use_args -constr $out_dir/abc.constr -D $synth_period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# REPORT AND WRITE
+tee -o $report_dir/synth_stat.txt stat {*}$lib_args -top $top
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+tee -o $report_dir/synth_check.txt check -mapped
+tee -a $report_dir/synth_stat.txt stat {*}$lib_args
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

@@ -1,0 +1,86 @@
+# FLOW SETTINGS
+THREADS ?= 8
+LMH_BUILD ?= build/lmh
+LMH_TOP_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+LMH_RTL ?= $(if $(LMH_TOP_FILES),$(LMH_TOP_FILES),$(sort $(wildcard rtl/*.sv)))
+LMH_OPENROAD = LMH_BUILD=$(LMH_BUILD) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
+LMH_SDC := flow/lmh_func.sdc flow/lmh_shift.sdc
+LMH_COMMON := flow/settings.tcl flow/layout_settings.tcl flow/common.tcl $(LMH_SDC)
+
+# A constraint that names nothing shows only as an STA warning, so every stage log is searched for one.
+define lmh_log_check
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1); then \
+	  echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, never for a date alone.
+define lmh_stamp
+$(LMH_BUILD)/stamps/$(1).sha256: $(2) lmh-always
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: lmh-always
+lmh-always:
+
+$(eval $(call lmh_stamp,synth,$(LMH_RTL) flow/synth.tcl flow/abc.script flow/settings.tcl))
+$(eval $(call lmh_stamp,floorplan,$(LMH_BUILD)/1_synth.v flow/floorplan.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,scan,$(LMH_BUILD)/2_floorplan.odb flow/scan_replace.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,pdn,$(LMH_BUILD)/3_scan.odb flow/pdn.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,place,$(LMH_BUILD)/4_pdn.odb flow/place.tcl $(LMH_COMMON)))
+
+# STAGES
+$(LMH_BUILD)/1_synth.v: $(LMH_BUILD)/stamps/synth.sha256
+	@mkdir -p $(LMH_BUILD)/logs
+	TMPDIR=/tmp LMH_BUILD=$(LMH_BUILD) LMH_RTL_FILES="$(LMH_RTL)" \
+	  yosys -q -l $(LMH_BUILD)/logs/1_synth.log -c flow/synth.tcl
+	@touch $@
+
+$(LMH_BUILD)/2_floorplan.odb: $(LMH_BUILD)/stamps/floorplan.sha256
+	@mkdir -p $(LMH_BUILD)/logs
+	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+	$(call lmh_log_check,$(LMH_BUILD)/logs/2_floorplan.log)
+
+$(LMH_BUILD)/3_scan.odb: $(LMH_BUILD)/stamps/scan.sha256
+	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/3_scan.log flow/scan_replace.tcl
+	$(call lmh_log_check,$(LMH_BUILD)/logs/3_scan.log)
+
+$(LMH_BUILD)/4_pdn.odb: $(LMH_BUILD)/stamps/pdn.sha256
+	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/4_pdn.log flow/pdn.tcl
+	$(call lmh_log_check,$(LMH_BUILD)/logs/4_pdn.log)
+
+$(LMH_BUILD)/5_place.odb: $(LMH_BUILD)/stamps/place.sha256
+	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/5_place.log flow/place.tcl
+	$(call lmh_log_check,$(LMH_BUILD)/logs/5_place.log)
+
+.PHONY: synth floorplan scan pdn place
+synth: $(LMH_BUILD)/1_synth.v
+floorplan: $(LMH_BUILD)/2_floorplan.odb
+scan: $(LMH_BUILD)/3_scan.odb
+pdn: $(LMH_BUILD)/4_pdn.odb
+place: $(LMH_BUILD)/5_place.odb
+
+# CHECKS
+.PHONY: check-floorplan check-floorplan-case layout-png ci-flow
+check-floorplan: $(LMH_BUILD)/5_place.odb
+	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl $(LMH_BUILD)/5_place.odb
+
+# The case turns one bank the wrong way, and the check must name it.
+check-floorplan-case: $(LMH_BUILD)/5_place.odb
+	@mkdir -p $(LMH_BUILD)/cases
+	LMH_CASE_IN=$(LMH_BUILD)/5_place.odb LMH_CASE_OUT=$(LMH_BUILD)/cases/flipped_bank.odb \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/case_flipped_bank.log tests/cases/flipped_bank.tcl
+	@if $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_flipped_bank.log scripts/check_floorplan.tcl \
+	  $(LMH_BUILD)/cases/flipped_bank.odb; then \
+	  echo "check_floorplan passed a flipped bank"; exit 1; fi
+	@grep -q 'FAIL orientation' $(LMH_BUILD)/logs/check_flipped_bank.log || \
+	  { echo "check_floorplan failed, but not on the orientation"; exit 1; }
+	@echo "check_floorplan fails on a flipped bank, as it must"
+
+layout-png: $(LMH_BUILD)/5_place.odb
+	@mkdir -p runs
+	python3 scripts/layout_png.py $(LMH_BUILD)/5_place.odb runs/lmh_place.png
+
+ci-flow: place check-floorplan check-floorplan-case
