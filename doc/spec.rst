@@ -397,7 +397,7 @@ clear), *readout* and *clear*. It moves as follows, each step at one
      - drain, remembering the command
    * - drain
      - the pipeline is drained
-     - readout with n = 0 and ``space`` = 8, or clear with address 0
+     - readout with n = 0 and ``space`` = 6, or clear with address 0
    * - readout
      - n < 8192 and ``space`` > 0
      - read address register takes n, n advances

@@ -7,7 +7,8 @@ set build_dir $::env(LMH_BUILD)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Layer RC at typical, from the kit's placement and routing correlation
+# LAYER RC
+# Typical values, correlated against extraction for this kit; the corners scale them.
 set layer_rc {
   Metal1 {8.54576E-03 1e-10}
   Metal2 {2.53519E-03 1.69121E-04}
@@ -63,67 +64,4 @@ proc load_checkpoint {name} {
 proc save_checkpoint {name} {
   write_db $::build_dir/$name.tmp
   file rename -force $::build_dir/$name.tmp $::build_dir/$name
-}
-
-# Event pins face the coordinate tables on the west edge, readout pins the channel on the east edge,
-# and every other pin enters through the corridor in the north bank row.
-proc constrain_pins {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-  set north {}
-  set south_top [$core yMin]
-  set north_bottom [$core yMax]
-  set table_bottom [$core yMax]
-  set table_top [$core yMin]
-  foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    set box [$inst getBBox]
-    if {$name eq $::bank_master} {
-      if {[$box yMin] > $middle} {
-        lappend north [list [$box xMin] [$box xMax]]
-        set north_bottom [expr {min($north_bottom, [$box yMin])}]
-      } else {
-        set south_top [expr {max($south_top, [$box yMax])}]
-      }
-    } elseif {$name eq $::table_master} {
-      set table_bottom [expr {min($table_bottom, [$box yMin])}]
-      set table_top [expr {max($table_top, [$box yMax])}]
-    }
-  }
-  set corridor_west 0
-  set corridor_east 0
-  set north [lsort -integer -index 0 $north]
-  for {set i 1} {$i < [llength $north]} {incr i} {
-    set west [lindex $north [expr {$i - 1}] 1]
-    set east [lindex $north $i 0]
-    if {$east - $west > $corridor_east - $corridor_west} {
-      set corridor_west $west
-      set corridor_east $east
-    }
-  }
-
-  set event_pins [list ev_ready ev_valid]
-  for {set bit 0} {$bit < 48} {incr bit} {
-    lappend event_pins "ev_data\[$bit\]"
-  }
-  set readout_pins {}
-  set north_pins {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match ro_* $name]} {
-      lappend readout_pins $name
-    } elseif {![string match ev_* $name]} {
-      lappend north_pins $name
-    }
-  }
-
-  set to_um {value { ord::dbu_to_microns $value }}
-  set_io_pin_constraint -pin_names $event_pins \
-    -region left:[apply $to_um $table_bottom]-[apply $to_um $table_top]
-  set_io_pin_constraint -group -order -pin_names $event_pins
-  set_io_pin_constraint -pin_names $readout_pins \
-    -region right:[apply $to_um $south_top]-[apply $to_um $north_bottom]
-  set_io_pin_constraint -pin_names $north_pins \
-    -region top:[apply $to_um $corridor_west]-[apply $to_um $corridor_east]
 }

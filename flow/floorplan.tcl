@@ -108,10 +108,10 @@ if {[llength $tables] != 2 || $table_a eq "" || $table_b eq ""} {
 set table_height [ord::dbu_to_microns [[[lindex $tables 0] getMaster] getHeight]]
 set channel_middle [expr {($core_lly + $core_ury) / 2}]
 set table_x [expr {$core_llx + $table_west}]
-place_macro -macro_name $table_a -orientation R0 -exact \
-  -location [list $table_x [expr {$channel_middle + $table_space / 2}]]
-place_macro -macro_name $table_b -orientation MX -exact \
-  -location [list $table_x [expr {$channel_middle - $table_space / 2 - $table_height}]]
+set upper_y [expr {round(($channel_middle + $table_space / 2) / $track_pitch_y) * $track_pitch_y}]
+set lower_y [expr {round(($channel_middle - $table_space / 2 - $table_height) / $track_pitch_y) * $track_pitch_y}]
+place_macro -macro_name $table_a -orientation R0 -exact -location [list $table_x $upper_y]
+place_macro -macro_name $table_b -orientation MX -exact -location [list $table_x $lower_y]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -150,7 +150,65 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-constrain_pins
+# Event pins face the coordinate tables on the west edge, readout pins the channel on the east edge,
+# and every other pin enters through the corridor in the north bank row.
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set north {}
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+set table_bottom [$core yMax]
+set table_top [$core yMin]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$name eq $bank_master} {
+    if {[$box yMin] > $middle} {
+      lappend north [list [$box xMin] [$box xMax]]
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    } else {
+      set south_top [expr {max($south_top, [$box yMax])}]
+    }
+  } elseif {$name eq $table_master} {
+    set table_bottom [expr {min($table_bottom, [$box yMin])}]
+    set table_top [expr {max($table_top, [$box yMax])}]
+  }
+}
+set corridor_west 0
+set corridor_east 0
+set north [lsort -integer -index 0 $north]
+for {set i 1} {$i < [llength $north]} {incr i} {
+  set west [lindex $north [expr {$i - 1}] 1]
+  set east [lindex $north $i 0]
+  if {$east - $west > $corridor_east - $corridor_west} {
+    set corridor_west $west
+    set corridor_east $east
+  }
+}
+
+set event_pins [list ev_ready ev_valid]
+for {set bit 0} {$bit < 48} {incr bit} {
+  lappend event_pins "ev_data\[$bit\]"
+}
+set readout_pins {}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match ro_* $name]} {
+    lappend readout_pins $name
+  } elseif {![string match ev_* $name]} {
+    lappend north_pins $name
+  }
+}
+
+set to_um {value { ord::dbu_to_microns $value }}
+set_io_pin_constraint -pin_names $event_pins \
+  -region left:[apply $to_um $table_bottom]-[apply $to_um $table_top]
+set_io_pin_constraint -group -order -pin_names $event_pins
+set_io_pin_constraint -pin_names $readout_pins \
+  -region right:[apply $to_um $south_top]-[apply $to_um $north_bottom]
+set_io_pin_constraint -pin_names $north_pins \
+  -region top:[expr {[apply $to_um $corridor_west] + 1}]-[expr {[apply $to_um $corridor_east] - 1}]
+
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
 # REPORT

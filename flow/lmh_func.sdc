@@ -61,6 +61,9 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 # Both resets assert at any time and release through their own synchronizer, so only a bound on the raw port is kept.
+# The zero input delays start the timer at the ports, where the bound then applies.
+set_input_delay {*}$core_clock 0.0 [get_ports core_rst_n]
+set_input_delay {*}$apb_clock 0.0 [get_ports presetn]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # The raw resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]

@@ -4,8 +4,8 @@ load_checkpoint 4_pdn.odb
 # PORT BUFFERS
 buffer_ports
 
-# PINS
-# A first placement without the pins lets the pin placer follow the logic, inside the edge ranges set at the floorplan.
+# FIRST PLACEMENT
+# Placed without the pins, the logic then leads the pin placer and the tie sharing below.
 global_placement -skip_io -density $place_density
 
 # TIE CELLS
@@ -14,14 +14,16 @@ global_placement -skip_io -density $place_density
 proc share_ties {master_name port_name prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set reach [ord::microns_to_dbu 30]
+  set reach [ord::microns_to_dbu 60]
   set band [ord::microns_to_dbu 15.12]
   set loads {}
   set ties {}
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} continue
     lappend ties $inst
-    foreach iterm [[[$inst findITerm $port_name] getNet] getITerms] {
+    set net [[$inst findITerm $port_name] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
       set load [$iterm getInst]
       if {$load eq $inst} continue
       set box [$load getBBox]
@@ -70,7 +72,9 @@ proc share_ties {master_name port_name prefix} {
 
   foreach inst $ties {
     set net [[$inst findITerm $port_name] getNet]
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    if {$net eq "NULL"} {
+      odb::dbInst_destroy $inst
+    } elseif {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
     }
@@ -81,6 +85,8 @@ share_ties [lindex $tie_high 0] [lindex $tie_high 1] tie_high
 share_ties [lindex $tie_low 0] [lindex $tie_low 1] tie_low
 global_connect
 
+# PINS
+# Each pin stays inside the edge range set at the floorplan.
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
 # GLOBAL PLACEMENT
@@ -106,6 +112,7 @@ group_path -name sram_write -to [get_cells -filter "ref_name == $bank_master || 
 set timing_report $report_dir/5_place_timing.txt
 report_tns -digits 3 > $timing_report
 report_wns -digits 3 >> $timing_report
+report_checks -path_delay max -group_path_count 1 -format end -digits 3 >> $timing_report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $timing_report
 report_checks -path_delay min -group_path_count 1 -digits 3 >> $timing_report
 report_design_area >> $timing_report
@@ -113,15 +120,33 @@ report_tns -digits 3
 report_wns -digits 3
 
 # CONSTRAINED
-check_setup -unconstrained_endpoints > $report_dir/5_place_unconstrained.txt
-set unconstrained [string trim [read [set file [open $report_dir/5_place_unconstrained.txt]]][close $file]]
-if {$unconstrained ne ""} {
-  puts $unconstrained
-  error "unconstrained endpoints after placement"
+# Until the chains are stitched every scan input is open, and those endpoints alone may stay unconstrained.
+set stitched 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
+    set stitched 1
+    break
+  }
 }
+check_setup -verbose -unconstrained_endpoints > $report_dir/5_place_unconstrained.txt
+set unconstrained {}
+set file [open $report_dir/5_place_unconstrained.txt]
+foreach line [split [read $file] "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match Warning:* $pin] || (!$stitched && [string match */SCD $pin])} continue
+  lappend unconstrained $pin
+}
+close $file
 
 # SUPPLIES
-check_power_grid -net VDD
-check_power_grid -net VSS
+set supplies_connected [expr {![catch {check_power_grid -net VDD}] && ![catch {check_power_grid -net VSS}]}]
 
+if {[llength $unconstrained] > 0 || !$supplies_connected} {
+  save_checkpoint 5_place-failed.odb
+  if {!$supplies_connected} {
+    error "a supply pin is not connected to the grid"
+  }
+  error "[llength $unconstrained] unconstrained endpoints after placement: [lrange $unconstrained 0 19]"
+}
 save_checkpoint 5_place.odb

@@ -3,8 +3,8 @@ load_checkpoint 2_floorplan.odb
 
 # SCAN FLOPS
 # Each flop is rebuilt under its own name as the kit's scan twin (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1), since
-# swapMaster refuses the extra pins and scan_replace renames the flops. This must run before the power grid,
-# which the kit's scan swap does not survive.
+# swapMaster refuses the extra pins and scan_replace renames the flops. The swap runs before the power grid,
+# where scan_replace crashes on this kit.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]

@@ -36,9 +36,11 @@ set lib_args {}
 foreach lib $slow_libs {
   lappend lib_args -liberty $lib
 }
-dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use_args
+# Flops take the name of the register bit they drive before mapping, since a flop with a set maps to an
+# inverted reset flop whose output is then a private net.
 splitnets
-yosys rename -wire -suffix _reg {t:sg13g2_*}
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use_args
 opt
 setundef -zero
 

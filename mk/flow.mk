@@ -65,15 +65,15 @@ place: $(LMH_BUILD)/5_place.odb
 # CHECKS
 .PHONY: check-floorplan check-floorplan-case layout-png ci-flow
 check-floorplan: $(LMH_BUILD)/5_place.odb
-	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl $(LMH_BUILD)/5_place.odb
+	CHECK_DB=$(LMH_BUILD)/5_place.odb $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # The case turns one bank the wrong way, and the check must name it.
 check-floorplan-case: $(LMH_BUILD)/5_place.odb
 	@mkdir -p $(LMH_BUILD)/cases
 	LMH_CASE_IN=$(LMH_BUILD)/5_place.odb LMH_CASE_OUT=$(LMH_BUILD)/cases/flipped_bank.odb \
 	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/case_flipped_bank.log tests/cases/flipped_bank.tcl
-	@if $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_flipped_bank.log scripts/check_floorplan.tcl \
-	  $(LMH_BUILD)/cases/flipped_bank.odb; then \
+	@if CHECK_DB=$(LMH_BUILD)/cases/flipped_bank.odb \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_flipped_bank.log scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a flipped bank"; exit 1; fi
 	@grep -q 'FAIL orientation' $(LMH_BUILD)/logs/check_flipped_bank.log || \
 	  { echo "check_floorplan failed, but not on the orientation"; exit 1; }

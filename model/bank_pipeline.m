@@ -1,10 +1,10 @@
--- One accumulate bank, cycle by cycle, with readout and clear.
-
 const
-  ADDRESS_COUNT: 3;
+  ADDRESS_COUNT: 2;
   BIN_MIN: -4;
   BIN_MAX: 3;
-  READ_CREDIT: 2;                    -- readout space and FIFO depth
+  READ_CREDIT: 1;                    -- readout space and FIFO depth
+  WEIGHT_COUNT: 3;
+  UPDATE_CHOICES: ADDRESS_COUNT * WEIGHT_COUNT;
 
 type
   address_t: 0..ADDRESS_COUNT - 1;
@@ -16,7 +16,7 @@ type
   slot_t: 0..READ_CREDIT - 1;
 
   phase_t: enum { IDLE, DRAIN, READOUT, CLEARING };
-  command_t: enum { NO_COMMAND, READOUT_COMMAND, CLEAR_COMMAND };
+  control_t: enum { NO_CONTROL, READOUT_COMMAND, CLEAR_COMMAND, UPSTREAM_ENDS };
 
   update_t: record
     valid: boolean;
@@ -76,9 +76,21 @@ begin
   end;
 end;
 
-function is_weight(value: weight_t): boolean;
+function saturated_sum(bin: bin_t; value: weight_t): bin_t;
+var
+  sum: sum_t;
 begin
-  return value = -3 | value = 1 | value = 2;
+  sum := bin + value;
+  return (sum < BIN_MIN ? BIN_MIN : (sum > BIN_MAX ? BIN_MAX : sum));
+end;
+
+function weight(choice: 0..WEIGHT_COUNT - 1): weight_t;
+begin
+  switch choice
+    case 0: return -3;
+    case 1: return 1;
+    else return 2;
+  end;
 end;
 
 function drained(): boolean;
@@ -135,14 +147,12 @@ begin
   end;
 end;
 
-ruleset update_on: boolean; update_address: address_t; update_value: weight_t;
-        command: command_t; upstream_ends: boolean; ro_ready: boolean; reset: boolean do
+ruleset update: 0..UPDATE_CHOICES; control: control_t; ro_ready: boolean; reset: boolean do
   rule "clk_core edge"
-    (update_on | (update_address = 0 & update_value = 1))
-    & is_weight(update_value)
-    & (!update_on | phase = IDLE | (phase = DRAIN & upstream_pending))
-    & (command = NO_COMMAND | phase = IDLE)
-    & (!upstream_ends | (phase = DRAIN & upstream_pending))
+    (update = 0 | phase = IDLE | (phase = DRAIN & upstream_pending))
+    & (control = NO_CONTROL
+       | (phase = IDLE & (control = READOUT_COMMAND | control = CLEAR_COMMAND))
+       | (phase = DRAIN & upstream_pending & control = UPSTREAM_ENDS))
     & (!ro_ready | fifo_count > 0)
   ==>
   var
@@ -155,10 +165,15 @@ ruleset update_on: boolean; update_address: address_t; update_value: weight_t;
     operand: bin_t;
     result: bin_t;
     next_sram_out: bin_t;
+    read_needed: boolean;
+    forward_needed: boolean;
     issue: boolean;
     take: boolean;
     word: bin_t;
+    pipeline_drained: boolean;
   begin
+    pipeline_drained := drained();
+
     -- PORT A
     assert !(crossbar.valid & read_address_register.valid) "port A driven by an update and a readout read";
     read_enable := crossbar.valid | read_address_register.valid;
@@ -209,9 +224,14 @@ ruleset update_on: boolean; update_address: address_t; update_value: weight_t;
     assert write_sources <= 1 "port B driven by two sources";
 
     -- SRAM EDGE
-    -- A read and a write of one address at the same edge give no defined read data.
+    -- A read and a write of one address at the same edge give no defined read data. Read data
+    -- that a forward register will replace is dropped as well, to keep idle fields undefined.
+    read_needed := read_address_register.valid
+      | (crossbar.valid
+         & !(read_stage.valid & read_stage.address = crossbar.address)
+         & !(add_stage.valid & add_stage.address = crossbar.address));
     undefine next_sram_out;
-    if read_enable & !(write_enable & write_address = read_address) then
+    if read_enable & read_needed & !(write_enable & write_address = read_address) then
       next_sram_out := memory[read_address];
     end;
     if write_enable then
@@ -227,7 +247,11 @@ ruleset update_on: boolean; update_address: address_t; update_value: weight_t;
       ghost[taken] := 0;
       for slot: slot_t do
         if slot < READ_CREDIT - 1 then
-          fifo[slot] := fifo[slot + 1];
+          if isundefined(fifo[slot + 1]) then
+            undefine fifo[slot];
+          else
+            fifo[slot] := fifo[slot + 1];
+          end;
         end;
       end;
       undefine fifo[READ_CREDIT - 1];
@@ -277,12 +301,15 @@ ruleset update_on: boolean; update_address: address_t; update_value: weight_t;
     end;
 
     -- FORWARD REGISTERS
-    if isundefined(forward_one) then
-      undefine forward_two;
-    else
+    if hit_two & !isundefined(forward_one) then
       forward_two := forward_one;
+    else
+      undefine forward_two;
     end;
-    if add_stage.valid then
+    forward_needed := add_stage.valid
+      & ((read_stage.valid & read_stage.address = add_stage.address)
+         | (crossbar.valid & crossbar.address = add_stage.address));
+    if forward_needed then
       forward_one := result;
     else
       undefine forward_one;
@@ -297,12 +324,12 @@ ruleset update_on: boolean; update_address: address_t; update_value: weight_t;
     end;
     add_stage := read_stage;
     read_stage := crossbar;
-    if update_on then
+    if update > 0 then
       crossbar.valid := true;
-      crossbar.address := update_address;
-      crossbar.value := update_value;
-      crossbar.expected := clamp(ghost[update_address] + update_value);
-      ghost[update_address] := crossbar.expected;
+      crossbar.address := (update - 1) / WEIGHT_COUNT;
+      crossbar.value := weight((update - 1) % WEIGHT_COUNT);
+      crossbar.expected := saturated_sum(ghost[crossbar.address], crossbar.value);
+      ghost[crossbar.address] := crossbar.expected;
     else
       clear_update(crossbar);
     end;
@@ -310,13 +337,13 @@ ruleset update_on: boolean; update_address: address_t; update_value: weight_t;
     -- COMMAND STATE
     switch phase
       case IDLE:
-        if command != NO_COMMAND then
+        if control != NO_CONTROL then
           phase := DRAIN;
-          drain_for_readout := command = READOUT_COMMAND;
+          drain_for_readout := control = READOUT_COMMAND;
           upstream_pending := true;
         end;
       case DRAIN:
-        if drained() then
+        if pipeline_drained then
           if drain_for_readout then
             phase := READOUT;
             read_next := 0;
@@ -327,7 +354,7 @@ ruleset update_on: boolean; update_address: address_t; update_value: weight_t;
             clear_address := 0;
           end;
           undefine drain_for_readout;
-        elsif upstream_ends then
+        elsif control = UPSTREAM_ENDS then
           upstream_pending := false;
         end;
       case READOUT:
@@ -373,3 +400,24 @@ invariant "no update while a readout or clear runs"
 
 liveness "every command returns to idle"
   phase = IDLE;
+
+cover "update two behind a write to its bin"
+  add_stage.valid & hit_two & !hit_one;
+
+cover "updates to one bin in consecutive cycles"
+  add_stage.valid & hit_one & hit_two;
+
+cover "colliding read"
+  read_stage.valid & write_stage.valid & read_stage.address = write_stage.address & isundefined(sram_out);
+
+cover "bin held at the positive limit"
+  add_stage.valid & add_stage.expected = BIN_MAX & add_stage.value > 0;
+
+cover "bin held at the negative limit"
+  add_stage.valid & add_stage.expected = BIN_MIN & add_stage.value < 0;
+
+cover "readout word waits for ro_ready"
+  phase = READOUT & fifo_count = READ_CREDIT & space = 0;
+
+cover "clear sweep"
+  phase = CLEARING & clear_address = ADDRESS_COUNT - 1;

@@ -178,36 +178,37 @@ module lmh_regs (
   end
 
   // COUNTERS
-  // A write clears at the action edge, and an increment at that edge is lost.
+  // A write clears at the action edge, and an increment at that edge is lost. The strobes from the
+  // event port arrive late in the cycle, so they only select the incremented value.
   always_ff @(posedge clk) begin
     if (rst || (write_taken && address == INDEX_CNT_ACCEPTED)) begin
       cnt_accepted <= '0;
-    end else begin
-      cnt_accepted <= cnt_accepted + 32'(accept);
+    end else if (accept) begin
+      cnt_accepted <= cnt_accepted + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || (write_taken && address == INDEX_CNT_DELAYED)) begin
       cnt_delayed <= '0;
-    end else begin
-      cnt_delayed <= cnt_delayed + 32'(accept_delayed);
+    end else if (accept_delayed) begin
+      cnt_delayed <= cnt_delayed + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || (write_taken && address == INDEX_CNT_DROPPED)) begin
       cnt_dropped <= '0;
-    end else begin
-      cnt_dropped <= cnt_dropped + 32'(dropped);
+    end else if (dropped) begin
+      cnt_dropped <= cnt_dropped + 32'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || (write_taken && address == INDEX_CNT_MARKER)) begin
       cnt_marker <= '0;
-    end else begin
-      cnt_marker <= cnt_marker + 32'(accept_marker);
+    end else if (accept_marker) begin
+      cnt_marker <= cnt_marker + 32'd1;
     end
   end
 

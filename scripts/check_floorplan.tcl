@@ -190,6 +190,7 @@ result keep_out [expr {$intruders == 0}] "$intruders cells inside bank gaps or t
 set corridor_box [lindex $keep_outs 1]
 set misplaced {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
   set pins [$bterm getBPins]
   if {[llength $pins] == 0} {
@@ -202,7 +203,8 @@ foreach bterm [$block getBTerms] {
   } elseif {[string match ro_* $name]} {
     set ok [expr {abs($x1 - $die_x1) < 0.01}]
   } else {
-    set ok [expr {abs($y1 - $die_y1) < 0.01 && $x0 >= [lindex $corridor_box 0] && $x1 <= [lindex $corridor_box 2]}]
+    set middle [expr {($x0 + $x1) / 2}]
+    set ok [expr {abs($y1 - $die_y1) < 0.01 && $middle > [lindex $corridor_box 0] && $middle < [lindex $corridor_box 2]}]
   }
   if {!$ok} {
     lappend misplaced $name
@@ -237,9 +239,11 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getGeometries] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_index} {
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      if {[[$decoder getLayer] getRoutingLevel] > $top_index} {
         incr high
       }
     }

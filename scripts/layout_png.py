@@ -5,17 +5,16 @@ import sys
 import tempfile
 
 LIMIT_BYTES = 300_000
+HIDDEN_LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+                 "TopVia1", "TopMetal1"]
 
 
 def render(database, image, resolution):
-    script = f"""
-read_db {{{database}}}
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Tracks/*" visible false
-save_image -resolution {resolution} {{{image}}}
+    # Metal shapes hide the cells at this scale, so the cells show as the placement density map.
+    options = [f"-display_option {{Layers/{layer} false}}" for layer in HIDDEN_LAYERS]
+    options.append("-display_option {{Heat Maps/Placement Density} true}")
+    script = f"""read_db {{{database}}}
+save_image -resolution {resolution} {' '.join(options)} {{{image}}}
 """
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)

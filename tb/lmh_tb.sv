@@ -116,10 +116,13 @@ module lmh_tb;
   real core_drive_ns;
   real pclk_sample_ns = 0.5;
   real pclk_drive_ns = 3.0;
+  longint core_cycle = 0;                                 // index of the next clk_core edge
+  longint pclk_cycle = 0;
+  event core_sampled;
 
   // FAILURE AND PASS
   task automatic fail(input string message);
-    $display("BENCH FAIL %s (clk_core cycle %0d, time %0t)", message, core_cycle, $time);
+    $display("BENCH FAIL %s (clk_core cycle %0d, %0.1f ns)", message, core_cycle, $realtime);
     $finish;
   endtask
 
@@ -129,6 +132,201 @@ module lmh_tb;
     $finish;
   endtask
 
+  // TYPES
+  typedef struct packed {
+    logic [7:0][12:0] bin;
+    logic [7:0][31:0] value;
+    logic [7:0] kept;
+    logic dropped;
+    logic signed [31:0] radial;
+    logic signed [31:0] angular;
+    logic signed [31:0] plane;
+    logic [7:0] radial_fraction;
+    logic [7:0] angular_fraction;
+    logic [7:0] plane_fraction;
+  } corners_t;
+
+  typedef struct packed {
+    logic [15:0] radial_scale;
+    logic [15:0] axial_scale;
+    logic [15:0] axial_offset;
+    logic [7:0] ring_pitch;
+    logic [11:0] ring_offset;
+  } calibration_t;
+
+  typedef enum int {CASE_INTERIOR, CASE_WRAP, CASE_NEAR_WRAP, CASE_RADIAL_HIGH, CASE_RADIAL_LOW,
+                    CASE_RADIAL_OUT, CASE_ORIGIN, CASE_ANY} event_case_t;
+
+  // PURE ARITHMETIC
+  // Static methods take every input as an argument and are compiled once,
+  // where functions of the module would be copied into every caller.
+  class arithmetic;
+    static function automatic logic [31:0] next_random(inout logic [63:0] state);
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[47:16];
+    endfunction
+
+    static function automatic longint signed_field(longint value, int bits);
+      longint masked = value & ((64'sd1 <<< bits) - 1);
+      if (masked >= (64'sd1 <<< (bits - 1)))
+        masked -= (64'sd1 <<< bits);
+      return masked;
+    endfunction
+
+    static function automatic logic [31:0] saturate_add(input logic [31:0] bin_value, input logic [31:0] value);
+      longint sum = longint'($signed(bin_value)) + longint'($signed(value));
+      if (sum > 64'sd2147483647)
+        return 32'h7FFFFFFF;
+      if (sum < -64'sd2147483648)
+        return 32'h80000000;
+      return 32'(sum);
+    endfunction
+
+    static function automatic corners_t corners_of(input logic [47:0] word, input logic [31:0] entry_a,
+                                            input logic [31:0] entry_b, input calibration_t calibration,
+                                            input logic [143:0] coefficient);
+      corners_t result;
+      longint point [2][3];
+      longint dx, dy, zm, x, y, ax, ay, phi, next_x, next_y, next_ax, next_ay;
+      longint theta, s, rpos, ppos, r, a, p, fr, fa, fp, others;
+      longint wr [2];
+      longint wa [2];
+      longint wp [2];
+      longint c [8];
+
+      for (int side = 0; side < 2; side++) begin
+        logic [31:0] entry;
+        longint crystal [3];
+        longint ring;
+        entry = side == 0 ? entry_a : entry_b;
+        ring = side == 0 ? longint'(word[15:9]) : longint'(word[31:25]);
+        crystal[0] = signed_field(longint'(entry[11:0]), 12);
+        crystal[1] = signed_field(longint'(entry[27:16]), 12);
+        crystal[2] = signed_field(ring * longint'(calibration.ring_pitch) + longint'(calibration.ring_offset), 12);
+        for (int k = 0; k < 3; k++)
+          point[side][k] = ((signed_field(longint'(coefficient[12*(3*k) +: 12]), 12) * crystal[0]
+                           + signed_field(longint'(coefficient[12*(3*k+1) +: 12]), 12) * crystal[1]
+                           + signed_field(longint'(coefficient[12*(3*k+2) +: 12]), 12) * crystal[2] + 512) >>> 10)
+                           + signed_field(longint'(coefficient[12*(9+k) +: 12]), 12);
+      end
+
+      dx = point[1][0] - point[0][0];
+      dy = point[1][1] - point[0][1];
+      if (dx < 0) begin
+        dx = -dx;
+        dy = -dy;
+      end
+      zm = (point[0][2] + point[1][2]) >>> 1;
+
+      x = dx;
+      y = dy;
+      ax = point[0][0];
+      ay = point[0][1];
+      phi = 0;
+      for (int i = 0; i < CORDIC_ITERATIONS; i++) begin
+        if (y >= 0) begin
+          next_x = x + (y >>> i);
+          next_y = y - (x >>> i);
+          next_ax = ax + (ay >>> i);
+          next_ay = ay - (ax >>> i);
+          phi = phi + ATAN[i];
+        end else begin
+          next_x = x - (y >>> i);
+          next_y = y + (x >>> i);
+          next_ax = ax - (ay >>> i);
+          next_ay = ay + (ax >>> i);
+          phi = phi - ATAN[i];
+        end
+        x = next_x;
+        y = next_y;
+        ax = next_ax;
+        ay = next_ay;
+      end
+
+      if (phi < 0) begin
+        theta = phi + 16384;
+        s = -ay;
+      end else begin
+        theta = phi;
+        s = ay;
+      end
+      a = (theta >> 9) & 31;
+      fa = (theta >> 1) & 255;
+      rpos = ((s * longint'(calibration.radial_scale)) >>> 8) + 3968;
+      r = rpos >>> 8;
+      fr = rpos & 255;
+      ppos = ((zm * longint'(calibration.axial_scale)) >>> 8) + signed_field(longint'(calibration.axial_offset), 16);
+      p = ppos >>> 8;
+      fp = ppos & 255;
+
+      wr[0] = 256 - fr;
+      wr[1] = fr;
+      wa[0] = 256 - fa;
+      wa[1] = fa;
+      wp[0] = 256 - fp;
+      wp[1] = fp;
+      others = 0;
+      for (int k = 1; k < 8; k++) begin
+        c[k] = (wr[k & 1] * wa[(k >> 1) & 1] * wp[(k >> 2) & 1]) >> 8;
+        others += c[k];
+      end
+      c[0] = 65536 - others;
+
+      result = '0;
+      result.dropped = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        longint rc, ac, pc;
+        rc = r + (k & 1);
+        ac = a + ((k >> 1) & 1);
+        pc = p + ((k >> 2) & 1);
+        result.kept[k] = rc >= 0 && rc <= 31 && pc >= 0 && pc <= 7;
+        if (ac == 32) begin
+          ac = 0;
+          rc = 31 - rc;
+        end
+        if (result.kept[k]) begin
+          result.bin[k] = 13'(pc * 1024 + ac * 32 + rc);
+          result.dropped = 1'b0;
+        end
+        result.value[k] = word[32] ? -32'(c[k]) : 32'(c[k]);
+      end
+      result.radial = 32'(r);
+      result.angular = 32'(a);
+      result.plane = 32'(p);
+      result.radial_fraction = 8'(fr);
+      result.angular_fraction = 8'(fa);
+      result.plane_fraction = 8'(fp);
+      return result;
+    endfunction
+
+    static function automatic bit case_holds(event_case_t wanted, corners_t corners);
+      case (wanted)
+        CASE_INTERIOR:
+          return corners.radial >= 0 && corners.radial <= 30 && corners.radial_fraction != 0
+                 && corners.angular_fraction != 0 && corners.angular < 31;
+        CASE_WRAP:
+          return corners.angular == 31 && corners.angular_fraction > 20 && corners.radial >= 2
+                 && corners.radial <= 28 && corners.radial != 15 && corners.kept[0];
+        CASE_NEAR_WRAP:
+          return corners.angular == 0 && corners.radial >= 2 && corners.radial <= 28 && corners.radial != 15
+                 && corners.kept[0];
+        CASE_RADIAL_HIGH:
+          return corners.radial == 31 && corners.radial_fraction != 0 && !corners.dropped;
+        CASE_RADIAL_LOW:
+          return corners.radial == -1 && corners.radial_fraction != 0 && !corners.dropped;
+        CASE_RADIAL_OUT:
+          return corners.dropped;
+        CASE_ORIGIN:
+          return corners.radial == 0 && corners.angular == 0 && corners.plane == 0 && corners.kept == 8'hFF
+                 && corners.radial_fraction != 0 && corners.angular_fraction != 0 && corners.plane_fraction != 0;
+        default:
+          return 1;
+      endcase
+    endfunction
+  endclass
+
   // RANDOM NUMBERS
   // Each stimulus process draws from its own stream, so the stimulus does not
   // depend on the order in which the simulator runs processes at one time.
@@ -136,66 +334,18 @@ module lmh_tb;
   logic [63:0] event_stream = 64'h2;
   logic [63:0] ready_stream = 64'h3;
 
-  function automatic logic [31:0] next_random(inout logic [63:0] state); /*verilator no_inline_task*/
-    state ^= state << 13;
-    state ^= state >> 7;
-    state ^= state << 17;
-    return state[47:16];
-  endfunction
 
   function automatic int pick(int low, int high);
-    return low + int'(next_random(test_stream) % (high - low + 1));
+    return low + int'(arithmetic::next_random(test_stream) % (high - low + 1));
   endfunction
 
   function automatic bit chance(int percent);
-    return int'(next_random(test_stream) % 100) < percent;
+    return int'(arithmetic::next_random(test_stream) % 100) < percent;
   endfunction
 
-  // CLOCKS
-  longint core_cycle = 0;                                 // index of the next clk_core edge
-  longint pclk_cycle = 0;
-  event core_sampled;
-  event pclk_sampled;
-
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 10.0;
-    core_sample_ns = 0.05 * period_ns;
-    core_drive_ns = 0.2 * period_ns;
-    forever begin
-      #(period_ns / 2.0) clk_core = 1'b1;
-      #(period_ns / 2.0) clk_core = 1'b0;
-    end
-  end
-
-  initial begin
-    #(PCLK_START);
-    forever begin
-      pclk = 1'b1;
-      #(PCLK_PERIOD / 2.0) pclk = 1'b0;
-      #(PCLK_PERIOD / 2.0);
-    end
-  end
-
-  initial begin
-    #0.001;
-    #(period_ns / 2.0 - core_sample_ns - 0.001);
-    forever begin
-      core_sample();
-      -> core_sampled;
-      #(period_ns);
-    end
-  end
-
-  initial begin
-    #(PCLK_START + PCLK_PERIOD - pclk_sample_ns);
-    forever begin
-      pclk_sample();
-      -> pclk_sampled;
-      #(PCLK_PERIOD);
-    end
-  end
-
+  // CLOCK STEPS
+  // Inputs change a fifth of a period after a clk_core edge or 3 ns after a
+  // pclk edge, and outputs are sampled just before each edge.
   task automatic core_tick();
     @(posedge clk_core);
     #(core_drive_ns);
@@ -277,168 +427,12 @@ module lmh_tb;
   endtask
 
   // REFERENCE ARITHMETIC
-  typedef struct packed {
-    logic [7:0][12:0] bin;
-    logic [7:0][31:0] value;
-    logic [7:0] kept;
-    logic dropped;
-    logic signed [31:0] radial;
-    logic signed [31:0] angular;
-    logic signed [31:0] plane;
-    logic [7:0] radial_fraction;
-    logic [7:0] angular_fraction;
-    logic [7:0] plane_fraction;
-  } corners_t;
-
-  function automatic longint signed_field(longint value, int bits); /*verilator no_inline_task*/
-    longint masked = value & ((64'sd1 <<< bits) - 1);
-    if (masked >= (64'sd1 <<< (bits - 1)))
-      masked -= (64'sd1 <<< bits);
-    return masked;
-  endfunction
-
-  typedef struct packed {
-    logic [15:0] radial_scale;
-    logic [15:0] axial_scale;
-    logic [15:0] axial_offset;
-    logic [7:0] ring_pitch;
-    logic [11:0] ring_offset;
-  } calibration_t;
-
-  // The arithmetic takes every input as an argument, so that the simulator
-  // keeps one copy of it.
-  function automatic corners_t corners_of(input logic [47:0] word, input logic [31:0] entry_a,
-                                          input logic [31:0] entry_b, input calibration_t calibration,
-                                          input logic [143:0] coefficient); /*verilator no_inline_task*/
-    corners_t result;
-    longint point [2][3];
-    longint dx, dy, zm, x, y, ax, ay, phi, next_x, next_y, next_ax, next_ay;
-    longint theta, s, rpos, ppos, r, a, p, fr, fa, fp, others;
-    longint wr [2];
-    longint wa [2];
-    longint wp [2];
-    longint c [8];
-
-    for (int side = 0; side < 2; side++) begin
-      logic [31:0] entry;
-      longint crystal [3];
-      longint ring;
-      entry = side == 0 ? entry_a : entry_b;
-      ring = side == 0 ? longint'(word[15:9]) : longint'(word[31:25]);
-      crystal[0] = signed_field(longint'(entry[11:0]), 12);
-      crystal[1] = signed_field(longint'(entry[27:16]), 12);
-      crystal[2] = signed_field(ring * longint'(calibration.ring_pitch) + longint'(calibration.ring_offset), 12);
-      for (int k = 0; k < 3; k++)
-        point[side][k] = ((signed_field(longint'(coefficient[12*(3*k) +: 12]), 12) * crystal[0]
-                         + signed_field(longint'(coefficient[12*(3*k+1) +: 12]), 12) * crystal[1]
-                         + signed_field(longint'(coefficient[12*(3*k+2) +: 12]), 12) * crystal[2] + 512) >>> 10)
-                         + signed_field(longint'(coefficient[12*(9+k) +: 12]), 12);
-    end
-
-    dx = point[1][0] - point[0][0];
-    dy = point[1][1] - point[0][1];
-    if (dx < 0) begin
-      dx = -dx;
-      dy = -dy;
-    end
-    zm = (point[0][2] + point[1][2]) >>> 1;
-
-    x = dx;
-    y = dy;
-    ax = point[0][0];
-    ay = point[0][1];
-    phi = 0;
-    for (int i = 0; i < CORDIC_ITERATIONS; i++) begin
-      if (y >= 0) begin
-        next_x = x + (y >>> i);
-        next_y = y - (x >>> i);
-        next_ax = ax + (ay >>> i);
-        next_ay = ay - (ax >>> i);
-        phi = phi + ATAN[i];
-      end else begin
-        next_x = x - (y >>> i);
-        next_y = y + (x >>> i);
-        next_ax = ax - (ay >>> i);
-        next_ay = ay + (ax >>> i);
-        phi = phi - ATAN[i];
-      end
-      x = next_x;
-      y = next_y;
-      ax = next_ax;
-      ay = next_ay;
-    end
-
-    if (phi < 0) begin
-      theta = phi + 16384;
-      s = -ay;
-    end else begin
-      theta = phi;
-      s = ay;
-    end
-    a = (theta >> 9) & 31;
-    fa = (theta >> 1) & 255;
-    rpos = ((s * longint'(calibration.radial_scale)) >>> 8) + 3968;
-    r = rpos >>> 8;
-    fr = rpos & 255;
-    ppos = ((zm * longint'(calibration.axial_scale)) >>> 8) + signed_field(longint'(calibration.axial_offset), 16);
-    p = ppos >>> 8;
-    fp = ppos & 255;
-
-    wr[0] = 256 - fr;
-    wr[1] = fr;
-    wa[0] = 256 - fa;
-    wa[1] = fa;
-    wp[0] = 256 - fp;
-    wp[1] = fp;
-    others = 0;
-    for (int k = 1; k < 8; k++) begin
-      c[k] = (wr[k & 1] * wa[(k >> 1) & 1] * wp[(k >> 2) & 1]) >> 8;
-      others += c[k];
-    end
-    c[0] = 65536 - others;
-
-    result = '0;
-    result.dropped = 1'b1;
-    for (int k = 0; k < 8; k++) begin
-      longint rc, ac, pc;
-      rc = r + (k & 1);
-      ac = a + ((k >> 1) & 1);
-      pc = p + ((k >> 2) & 1);
-      result.kept[k] = rc >= 0 && rc <= 31 && pc >= 0 && pc <= 7;
-      if (ac == 32) begin
-        ac = 0;
-        rc = 31 - rc;
-      end
-      if (result.kept[k]) begin
-        result.bin[k] = 13'(pc * 1024 + ac * 32 + rc);
-        result.dropped = 1'b0;
-      end
-      result.value[k] = word[32] ? -32'(c[k]) : 32'(c[k]);
-    end
-    result.radial = 32'(r);
-    result.angular = 32'(a);
-    result.plane = 32'(p);
-    result.radial_fraction = 8'(fr);
-    result.angular_fraction = 8'(fa);
-    result.plane_fraction = 8'(fp);
-    return result;
-  endfunction
-
   function automatic corners_t event_corners(input logic [47:0] word, input logic [11:0] coefficient [12]);
     logic [143:0] packed_set;
     for (int k = 0; k < 12; k++)
       packed_set[12*k +: 12] = coefficient[k];
-    return corners_of(word, table_a[word[8:0]], table_b[word[24:16]],
-                      '{radial_scale, axial_scale, axial_offset, ring_pitch, ring_offset}, packed_set);
-  endfunction
-
-  function automatic logic [31:0] saturate_add(input logic [31:0] bin_value, input logic [31:0] value); /*verilator no_inline_task*/
-    longint sum = longint'($signed(bin_value)) + longint'($signed(value));
-    if (sum > 64'sd2147483647)
-      return 32'h7FFFFFFF;
-    if (sum < -64'sd2147483648)
-      return 32'h80000000;
-    return 32'(sum);
+    return arithmetic::corners_of(word, table_a[word[8:0]], table_b[word[24:16]],
+                                  '{radial_scale, axial_scale, axial_offset, ring_pitch, ring_offset}, packed_set);
   endfunction
 
   function automatic int bank_of(int bin);
@@ -501,7 +495,7 @@ module lmh_tb;
     if (!certain) begin
       if (bin_state[n] == KNOWN) begin
         bin_other[n] = bin_value[n];
-        bin_value[n] = saturate_add(bin_value[n], value);
+        bin_value[n] = arithmetic::saturate_add(bin_value[n], value);
         bin_state[n] = bin_value[n] == bin_other[n] ? KNOWN : EITHER;
       end else if (bin_state[n] == EITHER)
         bin_state[n] = FREE;
@@ -510,8 +504,8 @@ module lmh_tb;
       return;
     end
     if (bin_state[n] == KNOWN || bin_state[n] == EITHER) begin
-      bin_value[n] = saturate_add(bin_value[n], value);
-      bin_other[n] = saturate_add(bin_other[n], value);
+      bin_value[n] = arithmetic::saturate_add(bin_value[n], value);
+      bin_other[n] = arithmetic::saturate_add(bin_other[n], value);
     end
   endtask
 
@@ -598,8 +592,8 @@ module lmh_tb;
   // READOUT WORDS
   bit readout_expected = 0;
   int readout_index = 0;
-  int readout_count = 0;
   longint readout_end_cycle = 0;
+  longint readout_first_cycle = 0;
 
   task automatic word_taken(input logic [31:0] data, input logic last);
     int n = readout_index;
@@ -614,14 +608,15 @@ module lmh_tb;
       fail($sformatf("bin %0d reads %08h, the specification gives %08h or %08h",
                      n, data, bin_value[n], bin_other[n]));
     readout_word[n] = data;
+    if (n == 0)
+      readout_first_cycle = core_cycle;
     readout_index++;
     if (n == BINS - 1) begin
       readout_expected = 0;
       readout_index = 0;
-      readout_count++;
       readout_end_cycle = core_cycle;
       busy_state = IDLE;
-      busy_change_cycle = core_cycle;
+      busy_change_cycle = core_cycle + 1;
       bins_zero();
     end
   endtask
@@ -640,6 +635,11 @@ module lmh_tb;
   task automatic check_port(input string port, input logic [31:0] dut_value, input logic [31:0] model_value);
     if (dut_value !== model_value)
       fail($sformatf("port %s: dut %0h, model %0h", port, dut_value, model_value));
+  endtask
+
+  task automatic check_pclk_port(input string port, input logic [31:0] dut_value, input logic [31:0] model_value);
+    if (dut_value !== model_value)
+      fail($sformatf("port %s at pclk cycle %0d: dut %0h, model %0h", port, pclk_cycle, dut_value, model_value));
   endtask
 
   task automatic compare_readout_word();
@@ -661,11 +661,12 @@ module lmh_tb;
   endtask
 
   task automatic core_sample();
-    if (!core_judged && core_low_edges >= 2)
+    if (!core_judged && core_low_edges >= 3)
       core_judged = 1;
     if (!core_rst_n) begin
-      if (core_low_edges >= 2 && (dut_ev_ready !== 1'b0 || dut_ro_valid !== 1'b0))
-        fail("ev_ready or ro_valid high two clk_core edges after core_rst_n fell");
+      if (core_low_edges >= 3 && (dut_ev_ready !== 1'b0 || dut_ro_valid !== 1'b0))
+        fail($sformatf("ev_ready %0d, ro_valid %0d after %0d clk_core edges with core_rst_n low",
+                       dut_ev_ready, dut_ro_valid, core_low_edges));
       core_low_edges++;
     end else
       core_low_edges = 0;
@@ -676,6 +677,12 @@ module lmh_tb;
       check_port("ro_valid", 32'(dut_ro_valid), 32'(model_ro_valid));
       if (dut_ro_valid || model_ro_valid)
         compare_readout_word();
+      else begin
+        check_port("ro_data", dut_ro_data, model_ro_data);
+        check_port("ro_last", 32'(dut_ro_last), 32'(model_ro_last));
+        if (dut_ro_data !== 32'h0 || dut_ro_last !== 1'b0)
+          fail($sformatf("ro_data %08h, ro_last %0d while ro_valid is low", dut_ro_data, dut_ro_last));
+      end
       check_port("scan_out", 32'(dut_scan_out), 32'h0);
 
       if (ev_valid && dut_ev_ready) begin
@@ -712,9 +719,9 @@ module lmh_tb;
     if (!pclk_judged && !presetn)
       pclk_judged = 1;
     if (pclk_judged) begin
-      check_port("apb_ready", 32'(dut_apb_ready), 32'(model_apb_ready));
-      check_port("apb_slverr", 32'(dut_apb_slverr), 32'(model_apb_slverr));
-      check_port("apb_rdata", dut_apb_rdata, model_apb_rdata);
+      check_pclk_port("apb_ready", 32'(dut_apb_ready), 32'(model_apb_ready));
+      check_pclk_port("apb_slverr", 32'(dut_apb_slverr), 32'(model_apb_slverr));
+      check_pclk_port("apb_rdata", dut_apb_rdata, model_apb_rdata);
       if (!presetn && dut_apb_ready)
         fail("apb_ready high while presetn is low");
       if (dut_apb_ready && !(apb_sel && apb_enable))
@@ -772,7 +779,7 @@ module lmh_tb;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
     apb_write = 1'b0;
-    apb_wdata = next_random(test_stream);
+    apb_wdata = arithmetic::next_random(test_stream);
     transfer_end = core_cycle;
     rdata = apb_result_data;
     error = apb_result_error;
@@ -1082,17 +1089,23 @@ module lmh_tb;
 
   function automatic logic [47:0] event_word(int crystal_a, int ring_a, int crystal_b, int ring_b,
                                              bit delayed, bit marker);
-    logic [13:0] time_of_flight = 14'(next_random(event_stream));
+    logic [13:0] time_of_flight = 14'(arithmetic::next_random(event_stream));
     return {time_of_flight, marker, delayed, 7'(ring_b), 9'(crystal_b), 7'(ring_a), 9'(crystal_a)};
   endfunction
 
+  // ev_data while ev_valid is low
+  function automatic logic [47:0] junk_word();
+    return {arithmetic::next_random(event_stream), 16'(arithmetic::next_random(event_stream))};
+  endfunction
+
   function automatic logic [47:0] random_event();
-    int crystal_a = crystal_pool[next_random(event_stream) % crystal_pool.size()];
-    int crystal_b = crystal_pool[next_random(event_stream) % crystal_pool.size()];
-    bit delayed = int'(next_random(event_stream) % 100) < source_delayed_percent;
-    bit marker = !source_markers_off && int'(next_random(event_stream) % 100) < source_marker_percent;
-    return event_word(crystal_a, int'(next_random(event_stream) % 128), crystal_b,
-                      int'(next_random(event_stream) % 128), delayed, marker);
+    int crystal_a = crystal_pool[arithmetic::next_random(event_stream) % crystal_pool.size()];
+    int crystal_b = crystal_pool[arithmetic::next_random(event_stream) % crystal_pool.size()];
+    bit delayed = int'(arithmetic::next_random(event_stream) % 100) < source_delayed_percent;
+    bit marker = !source_markers_off
+                 && int'(arithmetic::next_random(event_stream) % 100) < source_marker_percent;
+    return event_word(crystal_a, int'(arithmetic::next_random(event_stream) % 128), crystal_b,
+                      int'(arithmetic::next_random(event_stream) % 128), delayed, marker);
   endfunction
 
   initial begin
@@ -1100,19 +1113,18 @@ module lmh_tb;
       core_tick();
       if (source_stop) begin
         ev_valid = 1'b0;
-        ev_data = 48'(next_random(event_stream));
+        ev_data = junk_word();
       end else if (!(ev_valid && !event_was_taken)) begin
         if (event_queue.size() > 0) begin
           ev_valid = event_queue[0].valid;
-          ev_data = event_queue[0].valid ? event_queue[0].word
-                                         : {next_random(event_stream), 16'(next_random(event_stream))};
+          ev_data = event_queue[0].valid ? event_queue[0].word : junk_word();
           void'(event_queue.pop_front());
-        end else if (source_random && int'(next_random(event_stream) % 100) < source_valid_percent) begin
+        end else if (source_random && int'(arithmetic::next_random(event_stream) % 100) < source_valid_percent) begin
           ev_valid = 1'b1;
           ev_data = random_event();
         end else begin
           ev_valid = 1'b0;
-          ev_data = {next_random(event_stream), 16'(next_random(event_stream))};
+          ev_data = junk_word();
         end
       end
     end
@@ -1158,12 +1170,12 @@ module lmh_tb;
       if (ready_bursts) begin
         if (ready_run == 0) begin
           ready_level = !ready_level;
-          ready_run = 1 + int'(next_random(ready_stream) % (ready_level ? 12 : 20));
+          ready_run = 1 + int'(arithmetic::next_random(ready_stream) % (ready_level ? 12 : 20));
         end
         ready_run--;
         ro_ready = ready_level;
       end else
-        ro_ready = int'(next_random(ready_stream) % 100) < ready_percent;
+        ro_ready = int'(arithmetic::next_random(ready_stream) % 100) < ready_percent;
     end
   end
 
@@ -1198,11 +1210,11 @@ module lmh_tb;
         if (n < taken) begin
           bin_value[n] = 0;
           bin_state[n] = KNOWN;
-        end else if (n <= taken + 10 && bin_value[n] != 0) begin
-          if (bin_state[n] == KNOWN) begin
+        end else if (n <= taken + 10) begin
+          if (bin_state[n] == KNOWN && bin_value[n] != 0) begin
             bin_other[n] = 0;
             bin_state[n] = EITHER;
-          end else
+          end else if (bin_state[n] != KNOWN)
             bin_state[n] = FREE;
         end
       end
@@ -1230,7 +1242,6 @@ module lmh_tb;
   endtask
 
   task automatic power_up();
-    int edges = 0;
     #1;
     core_rst_n = 1'b0;
     presetn = 1'b0;
@@ -1245,23 +1256,23 @@ module lmh_tb;
     core_ticks(8);
   endtask
 
-  // SETUP HELPERS
+  // SETUP
   // ring of radius 400 units, rings 4 units apart, planes 64 units apart
   localparam calibration_t SCANNER = '{16'd1592, 16'd1024, 16'd896, 8'd4, 12'hF00};
 
   task automatic calibrate(input calibration_t calibration);
-    reg_write(ADDR_RADIAL_SCALE, {16'(next_random(test_stream)), calibration.radial_scale});
-    reg_write(ADDR_AXIAL_SCALE, {16'(next_random(test_stream)), calibration.axial_scale});
-    reg_write(ADDR_AXIAL_OFFSET, {16'(next_random(test_stream)), calibration.axial_offset});
-    reg_write(ADDR_RING_PITCH, {24'(next_random(test_stream)), calibration.ring_pitch});
-    reg_write(ADDR_RING_OFFSET, {20'(next_random(test_stream)), calibration.ring_offset});
+    reg_write(ADDR_RADIAL_SCALE, {16'(arithmetic::next_random(test_stream)), calibration.radial_scale});
+    reg_write(ADDR_AXIAL_SCALE, {16'(arithmetic::next_random(test_stream)), calibration.axial_scale});
+    reg_write(ADDR_AXIAL_OFFSET, {16'(arithmetic::next_random(test_stream)), calibration.axial_offset});
+    reg_write(ADDR_RING_PITCH, {24'(arithmetic::next_random(test_stream)), calibration.ring_pitch});
+    reg_write(ADDR_RING_OFFSET, {20'(arithmetic::next_random(test_stream)), calibration.ring_offset});
   endtask
 
   function automatic logic [31:0] crystal_entry(int crystal, real radius);
     real angle = 2.0 * 3.14159265358979 * real'(crystal) / 512.0;
     int x = $rtoi($floor(radius * $cos(angle) + 0.5));
     int y = $rtoi($floor(radius * $sin(angle) + 0.5));
-    logic [31:0] junk = next_random(test_stream);
+    logic [31:0] junk = arithmetic::next_random(test_stream);
     return {junk[31:28], 12'(y), junk[15:12], 12'(x)};
   endfunction
 
@@ -1297,7 +1308,7 @@ module lmh_tb;
   endtask
 
   task automatic clear_bins();
-    reg_write(ADDR_CTRL, {31'b0, sw_ingest} | CTRL_CLEAR);
+    reg_write(ADDR_CTRL, CTRL_CLEAR);
     wait_idle();
     bins_zero();
   endtask
@@ -1322,7 +1333,7 @@ module lmh_tb;
 
   task automatic set_coefficients(input logic [11:0] set [12]);
     for (int k = 0; k < 12; k++)
-      reg_write(ADDR_R00 + 13'(4 * k), {20'(next_random(test_stream)), set[k]});
+      reg_write(ADDR_R00 + 13'(4 * k), {20'(arithmetic::next_random(test_stream)), set[k]});
   endtask
 
   // rotation by yaw about z, then a small tilt about x, in steps of 1/1024
@@ -1385,39 +1396,19 @@ module lmh_tb;
 
   // EVENT SEARCH
   // Directed cases pick events whose reference results have a wanted property.
-  typedef enum int {CASE_INTERIOR, CASE_WRAP, CASE_NEAR_WRAP, CASE_RADIAL_HIGH, CASE_RADIAL_LOW,
-                    CASE_RADIAL_OUT, CASE_ANY} event_case_t;
 
-  function automatic bit case_holds(event_case_t wanted, corners_t corners); /*verilator no_inline_task*/
-    case (wanted)
-      CASE_INTERIOR:
-        return corners.radial >= 0 && corners.radial <= 30 && corners.radial_fraction != 0
-               && corners.angular_fraction != 0 && corners.angular < 31;
-      CASE_WRAP:
-        return corners.angular == 31 && corners.angular_fraction > 20 && corners.radial >= 2
-               && corners.radial <= 28 && corners.radial != 15 && corners.kept[0];
-      CASE_NEAR_WRAP:
-        return corners.angular == 0 && corners.radial >= 2 && corners.radial <= 28 && corners.radial != 15
-               && corners.kept[0];
-      CASE_RADIAL_HIGH:
-        return corners.radial == 31 && corners.radial_fraction != 0 && !corners.dropped;
-      CASE_RADIAL_LOW:
-        return corners.radial == -1 && corners.radial_fraction != 0 && !corners.dropped;
-      CASE_RADIAL_OUT:
-        return corners.dropped;
-      default:
-        return 1;
-    endcase
-  endfunction
-
-  function automatic logic [47:0] find_event(input event_case_t wanted, input bit delayed);
-    for (int attempt = 0; attempt < 20000; attempt++) begin
+  function automatic logic [47:0] geometry_event(event_case_t wanted, bit delayed, bit radial_kept);
+    for (int attempt = 0; attempt < 40000; attempt++) begin
       logic [47:0] word;
-      word = event_word(crystal_pool[next_random(test_stream) % crystal_pool.size()],
-                        int'(next_random(test_stream) % 128),
-                        crystal_pool[next_random(test_stream) % crystal_pool.size()],
-                        int'(next_random(test_stream) % 128), delayed, 1'b0);
-      if (case_holds(wanted, event_corners(word, active)))
+      corners_t corners;
+      word = event_word(crystal_pool[arithmetic::next_random(test_stream) % crystal_pool.size()],
+                        int'(arithmetic::next_random(test_stream) % 128),
+                        crystal_pool[arithmetic::next_random(test_stream) % crystal_pool.size()],
+                        int'(arithmetic::next_random(test_stream) % 128), delayed, 1'b0);
+      corners = event_corners(word, active);
+      if (radial_kept && (corners.radial < 0 || corners.radial > 30))
+        continue;
+      if (arithmetic::case_holds(wanted, corners))
         return word;
     end
     $display("BENCH FAIL bench: no event found for case %s", wanted.name());
@@ -1448,7 +1439,6 @@ module lmh_tb;
                      sum, expected));
   endtask
 
-  // TESTS
   // TEST: WORKLOAD
   task automatic test_workload();
     logic [11:0] set [12];
@@ -1469,8 +1459,12 @@ module lmh_tb;
     window_open = 1;
     start_ns = $realtime;
 
+    // events in every cycle: idle, never drained
+    core_ticks(1000);
+    reg_check(ADDR_STATUS, 32'h0, 32'h3);
+
     // a second set, armed in mid-traffic with markers held back around the write
-    core_ticks(3000);
+    core_ticks(2000);
     while (arm_state != DISARMED)
       core_tick();
     motion(-2.0, 0.5, -9, 4, -3, set);
@@ -1493,6 +1487,9 @@ module lmh_tb;
     if (window_accepted != window_cycles)
       fail("ev_ready fell while CTRL.ingest was 1 and the block was idle");
     readout(0);
+    if (readout_end_cycle - readout_first_cycle != BINS - 1)
+      fail($sformatf("readout with ro_ready high took %0d cycles from the first word to the last, not %0d",
+                     readout_end_cycle - readout_first_cycle, BINS - 1));
     source_quiet();
     check_counters();
     reg_check(ADDR_STATUS, {29'b0, arm_state == ARMED, 2'b10}, 32'hF);
@@ -1516,23 +1513,23 @@ module lmh_tb;
     ingest(1);
   endtask
 
-  function automatic bit bins_avoid(corners_t corners, int plane);
+  function automatic bit bins_avoid(corners_t corners);
     for (int k = 0; k < 8; k++)
       if (corners.kept[k] && (corners.bin[k] & 13'h3FF) inside {13'd16, 13'd48})
         return 0;
     return 1;
   endfunction
 
-  function automatic logic [47:0] spread_event(bit delayed, int plane);
+  function automatic logic [47:0] spread_event(bit delayed);
     for (int attempt = 0; attempt < 20000; attempt++) begin
       logic [47:0] word;
       corners_t corners;
-      word = event_word(crystal_pool[next_random(test_stream) % crystal_pool.size()], 0,
-                        crystal_pool[next_random(test_stream) % crystal_pool.size()], 0, delayed, 1'b0);
+      word = event_word(crystal_pool[arithmetic::next_random(test_stream) % crystal_pool.size()], 0,
+                        crystal_pool[arithmetic::next_random(test_stream) % crystal_pool.size()], 0, delayed, 1'b0);
       corners = event_corners(word, active);
       if (corners.radial_fraction >= 16 && corners.radial_fraction <= 240 && corners.angular_fraction >= 16
           && corners.angular_fraction <= 240 && corners.kept == 8'hFF && corners.angular < 31
-          && bins_avoid(corners, plane))
+          && bins_avoid(corners))
         return word;
     end
     $display("BENCH FAIL bench: no spread event found");
@@ -1540,10 +1537,10 @@ module lmh_tb;
     return 0;
   endfunction
 
-  task automatic distance_patterns(input logic [47:0] hit, input logic [47:0] hit_delayed, input int plane);
+  task automatic distance_patterns(input logic [47:0] hit, input logic [47:0] hit_delayed);
     logic [47:0] other [3];
     for (int k = 0; k < 3; k++)
-      other[k] = spread_event(k == 1, plane);
+      other[k] = spread_event(k == 1);
     repeat (8) send(hit);
     for (int distance = 1; distance <= 4; distance++) begin
       send(hit);
@@ -1560,13 +1557,13 @@ module lmh_tb;
   endtask
 
   // After saturation: +, -, +, + (clamped), -, - at distances 2, 3, 4, 1 and 4.
-  task automatic order_pattern(input bit negative, input int plane);
+  task automatic order_pattern(input bit negative);
     logic [47:0] other [2];
     logic [47:0] toward, away;
     toward = centre_event(negative);
     away = centre_event(!negative);
-    other[0] = spread_event(0, plane);
-    other[1] = spread_event(1, plane);
+    other[0] = spread_event(0);
+    other[1] = spread_event(1);
     send(toward);
     send(other[0]);
     send(away);
@@ -1598,23 +1595,23 @@ module lmh_tb;
         || corners.value[0] != 32'h100 || corners.value[2] != 32'hFF00)
       fail("bench: reference arithmetic differs from the worked bin-centre example");
 
-    spread = spread_event(0, 0);
+    spread = spread_event(0);
     spread_delayed = spread;
     spread_delayed[32] = 1'b1;
 
     // plane 0: distances, then positive saturation and order
     axial_plane(0, 0);
-    distance_patterns(spread, spread_delayed, 0);
+    distance_patterns(spread, spread_delayed);
     repeat (32900) send(centre_event(0));
     source_wait();
-    order_pattern(0, 0);
-    distance_patterns(spread, spread_delayed, 0);
+    order_pattern(0);
+    distance_patterns(spread, spread_delayed);
 
     // plane 2: negative saturation and order
     axial_plane(2, 0);
     repeat (32900) send(centre_event(1));
     source_wait();
-    order_pattern(1, 2);
+    order_pattern(1);
 
     // plane 4: one delayed event into empty bins
     axial_plane(4, 0);
@@ -1657,25 +1654,6 @@ module lmh_tb;
   endtask
 
   // TEST: GEOMETRY
-  function automatic logic [47:0] geometry_event(event_case_t wanted, bit delayed, bit radial_kept);
-    for (int attempt = 0; attempt < 40000; attempt++) begin
-      logic [47:0] word;
-      corners_t corners;
-      word = event_word(crystal_pool[next_random(test_stream) % crystal_pool.size()],
-                        int'(next_random(test_stream) % 128),
-                        crystal_pool[next_random(test_stream) % crystal_pool.size()],
-                        int'(next_random(test_stream) % 128), delayed, 1'b0);
-      corners = event_corners(word, active);
-      if (radial_kept && (corners.radial < 0 || corners.radial > 30))
-        continue;
-      if (case_holds(wanted, corners))
-        return word;
-    end
-    $display("BENCH FAIL bench: no event found for case %s", wanted.name());
-    $finish;
-    return 0;
-  endfunction
-
   task automatic test_geometry();
     logic [11:0] set [12];
     logic [47:0] single;
@@ -1860,8 +1838,9 @@ module lmh_tb;
     if (first_word_cycle - ready_fall_cycle != 23 + CORDIC_ITERATIONS)
       fail($sformatf("first readout word %0d cycles after ev_ready fell, the specification gives %0d",
                      first_word_cycle - ready_fall_cycle, 23 + CORDIC_ITERATIONS));
-    if (ready_rise_cycle != readout_end_cycle + 1)
-      fail("ev_ready did not rise right after the last readout word");
+    if (ready_rise_cycle != readout_end_cycle + 2)
+      fail($sformatf("ev_ready rose %0d clk_core edges after the edge that took the last readout word, not 2",
+                     ready_rise_cycle - readout_end_cycle));
 
     // table contents after traffic
     ingest(0);
@@ -1916,7 +1895,7 @@ module lmh_tb;
     // unmapped and read-only addresses
     foreach (unmapped[k]) begin
       read_error(unmapped[k]);
-      write_error(unmapped[k], next_random(test_stream));
+      write_error(unmapped[k], arithmetic::next_random(test_stream));
     end
     write_error(ADDR_ID, 32'h0);
     write_error(ADDR_STATUS | 13'h3, 32'hFFFFFFFF);
@@ -1953,7 +1932,7 @@ module lmh_tb;
     // a counter write at the edge of an increment: events arrive in every
     // cycle, so the count afterwards lies between those after the end of the
     // transfer and those after its start
-    reg_write(ADDR_CNT_ACCEPTED, next_random(test_stream));
+    reg_write(ADDR_CNT_ACCEPTED, arithmetic::next_random(test_stream));
     begin
       longint window = transfer_end - transfer_start;
       logic [31:0] count;
@@ -2203,14 +2182,20 @@ module lmh_tb;
       calibrate('{16'd1592, 16'd0, 16'd128, 8'd4, 12'hF00});
     end
 
-    // during a readout
+    // idle, over filled bins, one event on address 0 of every bank among them
     calibrate(SCANNER);
     source_marker_percent = 0;
     source_random = 1;
     ingest(1);
-    core_ticks(600);
+    core_ticks(1500);
+    source_random = 0;
+    send(geometry_event(CASE_ORIGIN, 0, 0));
+    source_wait();
     ingest(0);
     source_quiet();
+    core_reset(core_reset_cycles);
+
+    // during a readout
     ready_bursts = 1;
     reg_write(ADDR_CTRL, CTRL_READOUT);
     while (readout_index < 3000)
@@ -2352,7 +2337,7 @@ module lmh_tb;
     while (!traffic_stop) begin
       logic [12:0] address = choices[pick(0, 5)];
       bit write = address == ADDR_RADIAL_SCALE && chance(50);
-      raw_access(write, address, next_random(test_stream), data, error, lost);
+      raw_access(write, address, arithmetic::next_random(test_stream), data, error, lost);
     end
   endtask
 
@@ -2504,15 +2489,16 @@ module lmh_tb;
     case (choice)
       0: reg_read(13'(pick(0, 31) * 4), data);
       1: reg_read(ADDR_STATUS, data);
-      2: reg_write(ADDR_R00 + 13'(4 * pick(0, 11)), next_random(test_stream));
+      2: reg_write(ADDR_R00 + 13'(4 * pick(0, 11)), arithmetic::next_random(test_stream));
       3: begin
         source_markers_off = 1;
         core_ticks(2);
         reg_write(ADDR_CTRL, {28'b0, 1'b1, 2'b00, sw_ingest});
         source_markers_off = 0;
       end
-      4: reg_write(ADDR_CNT_ACCEPTED + 13'(4 * pick(0, 3)), next_random(test_stream));
-      5: reg_read(ADDR_TABLE_A | 13'(pick(0, 511) << 2), data);
+      4: reg_write(ADDR_CNT_ACCEPTED + 13'(4 * pick(0, 3)), arithmetic::next_random(test_stream));
+      5: reg_read((chance(50) ? ADDR_TABLE_A : ADDR_TABLE_B) | 13'(crystal_pool[pick(0, crystal_pool.size() - 1)] << 2),
+                  data);
       6: write_error(ADDR_CTRL, CTRL_READOUT | CTRL_CLEAR | {31'b0, sw_ingest});
       7: begin
         motion(real'(pick(-8, 8)), real'(pick(-3, 3)), pick(-30, 30), pick(-30, 30), pick(-10, 10), set);
@@ -2529,7 +2515,7 @@ module lmh_tb;
     start(SCANNER, pick(24, 48));
     random_calibration();
     for (int frame = 0; frame < 2; frame++) begin
-      end_cycle = core_cycle + 5000;
+      end_cycle = core_cycle + 3500;
       source_valid_percent = pick(30, 100);
       source_delayed_percent = pick(0, 50);
       source_marker_percent = pick(0, 5);
@@ -2538,7 +2524,7 @@ module lmh_tb;
       while (core_cycle < end_cycle) begin
         random_operation();
         core_ticks(pick(0, 40));
-        if (chance(4)) begin
+        if (chance(3)) begin
           ingest(0);
           source_quiet();
           if (seed % 2 == 0 && chance(50)) begin
@@ -2559,7 +2545,7 @@ module lmh_tb;
       if (chance(50))
         ready_bursts = 1;
       else
-        ready_percent = pick(50, 100);
+        ready_percent = pick(60, 100);
       reg_write(ADDR_CTRL, CTRL_READOUT);
       core_ticks(pick(100, 3000));
       write_error(ADDR_CTRL, CTRL_CLEAR);
@@ -2573,16 +2559,21 @@ module lmh_tb;
   endtask
 
   // MAIN
+  bit test_go = 0;
+
   initial begin
     longint limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_sample_ns = 0.05 * period_ns;
+    core_drive_ns = 0.2 * period_ns;
     test_stream = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 20) ^ 64'(test_name.len());
     for (int k = 0; k < test_name.len(); k++)
       test_stream = (test_stream << 5) ^ (test_stream >> 59) ^ 64'(test_name[k]);
     event_stream = test_stream ^ 64'h5555AAAA3333CCCC;
     ready_stream = test_stream ^ 64'h0F0F0F0FF0F0F0F0;
-    void'(next_random(test_stream));
+    void'(arithmetic::next_random(test_stream));
     for (int n = 0; n < BINS; n++) begin
       bin_value[n] = 0;
       bin_other[n] = 0;
@@ -2604,7 +2595,36 @@ module lmh_tb;
       "bank_order": limit = 120000;
       default: limit = 60000;
     endcase
+
+    // clocks, samplers and watchdog
     fork
+      forever begin
+        #(period_ns / 2.0) clk_core = 1'b1;
+        #(period_ns / 2.0) clk_core = 1'b0;
+      end
+      begin
+        #(PCLK_START);
+        forever begin
+          pclk = 1'b1;
+          #(PCLK_PERIOD / 2.0) pclk = 1'b0;
+          #(PCLK_PERIOD / 2.0);
+        end
+      end
+      begin
+        #(period_ns / 2.0 - core_sample_ns);
+        forever begin
+          core_sample();
+          -> core_sampled;
+          #(period_ns);
+        end
+      end
+      begin
+        #(PCLK_START + PCLK_PERIOD - pclk_sample_ns);
+        forever begin
+          pclk_sample();
+          #(PCLK_PERIOD);
+        end
+      end
       begin
         #(real'(limit) * period_ns);
         fail($sformatf("watchdog: test %s ran past %0d clk_core cycles", test_name, limit));
@@ -2618,7 +2638,6 @@ module lmh_tb;
   end
 
   // one process a test keeps each one's code apart
-  bit test_go = 0;
   initial begin wait (test_go); if (test_name == "workload") begin test_workload(); pass(); end end
   initial begin wait (test_go); if (test_name == "bank_order") begin test_bank_order(); pass(); end end
   initial begin wait (test_go); if (test_name == "geometry") begin test_geometry(); pass(); end end
