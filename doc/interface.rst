@@ -291,6 +291,9 @@ Outcomes where requests meet
    * - ``presetn`` during a transfer
      - the transfer is lost; the core completes a pending access, and the
        slave waits for the acknowledge to fall before it takes the next
+   * - ``core_rst_n`` during an APB transfer
+     - the transfer is answered or ends with ``apb_slverr``; a table write
+       that ended with ``apb_slverr`` may still have taken effect
    * - ``core_rst_n`` during a readout or clear
      - it ends; ``ro_valid`` low; bins not yet cleared keep their values
    * - ``core_rst_n`` with a bin write in flight

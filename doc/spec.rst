@@ -297,8 +297,10 @@ The coefficient set is read at E4, so a swap takes effect for the marker
 event itself. The bin update leaves the crossbar register at E(13+N) and is
 written by the SRAM at E(16+N), 3 cycles later, within the limit of 4.
 ``CNT_DROPPED`` counts an event at E(13+N), from a flag that the weight
-stage registers at E(12+N); ``CNT_ACCEPTED``, ``CNT_DELAYED`` and
-``CNT_MARKER`` count it at E0.
+stage registers at E(12+N). ``CNT_ACCEPTED``, ``CNT_DELAYED`` and
+``CNT_MARKER`` count it at E1, from the ingest register, because the event
+port's input delay leaves too little of the cycle for a 32-bit count at
+E0.
 
 The pipeline is *drained* when no register from E0 to E(16+N) holds a
 valid event.
@@ -575,6 +577,180 @@ Valid bits, the forward registers and control state are not gated.
 Full scan is inserted by the flow: eight chains, 0 to 6 on ``clk_core`` and
 7 on ``pclk``, ordered by location. No chain crosses clocks and none ends on
 a synchronizer's first stage. ``scan_out`` is tied low in the RTL.
+
+Model checking
+--------------
+
+Two small Murphi models check the parts of the block in which order and
+handshakes decide the result: the accumulate bank with its forward
+registers, and the request and acknowledge between ``pclk`` and
+``clk_core`` across both resets. ``make model`` translates them with Rumur,
+compiles the verifiers and runs them with two threads. A model that finds
+an error, or runs for more than five minutes, fails the target. It runs
+outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - run time
+     - result
+   * - ``model/bank_pipeline.m``
+     - one bank, 2 addresses, 3-bit bins, updates of -3, +1 and +2, read
+       credit of 1
+     - 1,553,458
+     - 120 to 150 s
+     - no error
+   * - ``model/apb_handshake.m``
+     - one APB master, register and table transfers, 2 or 3 ``clk_core``
+       edges in each ``pclk`` cycle
+     - 437,666
+     - 5 s
+     - no error
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+The model steps one bank through the cycle table of *Accumulate bank* one
+``clk_core`` edge at a time. It holds the crossbar register, the port A
+read (no defined data when a read and a write of one address meet at an
+edge), the read register, the two registered hits, forward registers 1 and
+2, the operand select, the saturating add and the write on port B. It also
+holds the readout (read address register, read register, select register,
+FIFO, credit, the zero write two edges after the read address, and the
+register that ends the readout one edge after the last word is taken), the
+clear sweep, the command state from idle through drain, and a core reset at
+any edge. No word is taken at the reset edge, since the early reset has
+cleared ``ro_valid`` one edge before. Bins are 3 bits wide (-4 to 3) and
+saturate both ways like the 32-bit bins. An update can enter the crossbar
+register at every edge while the state is idle, and during the drain until
+the events accepted before the command have arrived.
+
+A ghost copy of the bins applies each update in event order, with
+saturation, when it enters the crossbar register. The model checks that:
+
+* every write on port B equals the ghost's value for that update, and every
+  bin with no update in flight equals the ghost
+* no undefined read data reaches the operand or the readout, and no empty
+  forward register is selected
+* port A and port B each have one driver in every cycle
+* every readout word equals its bin, and the bin is zero when the word is
+  taken. The FIFO never overflows
+* no update is in the bank while a readout or clear runs
+* once resets stop, the command state can always return to idle.
+
+It leaves out the crossbar and the other seven banks, which are independent
+because an event's eight corners never share a bank. Updates may reach the
+crossbar register sooner after a readout, a clear or a reset than the event
+pipeline allows, so the model sees more of them meet, not fewer. The full
+widths, the read credit of 6 and the interleaving of banks in the readout
+are cut down. Commands arrive only in idle, since one while busy ends with
+``apb_slverr``. The clock gates appear only as the read register's enable,
+and the ECO's floor is not modelled.
+
+The model found no counterexample. These points were decided or confirmed
+on the way:
+
+* The update two behind a write to its bin reads undefined data in every
+  case, and forward register 2 always supplies its operand. The update
+  three behind reads the written value from the SRAM.
+* The hit with the update two ahead is compared while that update is at the
+  SRAM's port B, so the bank keeps the write address in a register of its
+  own for cycle 3.
+* A hit is registered only against a valid update ahead. The forward
+  registers are not gated, so a hit on an empty stage would select an
+  unrelated value, and the model fails without the valid.
+* The read register must load for readout reads as well as for updates. The
+  model fails if only updates enable it.
+* A write on port B at the reset edge completes, and no other bin changes.
+  A core reset during a readout loses the words in the read pipeline and
+  the FIFO, although their bins have been cleared. These are at most 6 bins
+  (the read credit).
+
+APB handshake
+~~~~~~~~~~~~~
+
+The model follows the slave's state table of *Clock crossing* (wait, idle,
+request, done) and the core's action rule with its flag for a request seen
+low since reset. A table access raises the acknowledge three edges after
+the action edge. Request, acknowledge, the core's reset state and
+``core_rst_n`` each cross through two registers, whose first stage may
+resolve a change one edge late, and ``core_rst_n`` then passes through the
+core reset register. ``presetn`` clears the slave at once, sets the
+acknowledge and reset-state synchronizers to 1, and is released through two
+registers. An APB master starts register and table transfers back to back
+or after pauses. The clocks interleave with two or three ``clk_core`` edges
+between two ``pclk`` edges. Either reset can fall at any time and rises
+after its minimum length (``presetn`` 4 ``pclk`` edges, ``core_rst_n`` 4
+``pclk`` and 16 ``clk_core`` edges).
+
+The model checks that:
+
+* a transfer answered from the core was carried out exactly once and
+  returns the result of its own access, never that of an earlier one
+* a transfer ends with ``apb_slverr`` from the slave only if a core reset
+  overlapped it, counting the lag of the synchronizers
+* an access is never carried out twice, and never after its transfer ended
+  with ``apb_slverr``
+* the acknowledge rises only while the slave is in request, and the request
+  rises only while the core has no acknowledge high and no table access
+  pending. Any other arrival is an error
+* once resets stop, every transfer ends.
+
+It leaves out register decoding and data values (the model tracks which
+access a result belongs to), the core's own ``apb_slverr``, metastability
+in the release of ``presetn``, and scan mode.
+
+The model found these cases:
+
+* A transfer that the core has carried out can still end with
+  ``apb_slverr``. ``core_rst_n`` falls less than three ``clk_core`` cycles
+  before the action edge of a register write. The core acts at that edge,
+  since its core reset is still low before it, and raises the acknowledge.
+  The core reset rises at the same edge and clears the acknowledge at the
+  next. The slave sees the core in reset no later than the acknowledge and
+  ends the transfer with ``apb_slverr``. No order of checks in the slave
+  avoids this, because the acknowledge can fall between two ``pclk`` edges.
+  A register write is undone by the reset anyway, but a table write stays.
+  We accept this outcome. After a core reset, software must treat a table
+  word written by the last transfer before it as unknown. The model allows
+  ``apb_slverr`` after the action edge only when a core reset follows it.
+* ``core_rst_n`` needs its 16 ``clk_core`` cycles as well as its 4 ``pclk``
+  cycles. With 11 ``clk_core`` cycles the model finds this sequence. A core
+  reset ends and a second one starts a ``clk_core`` cycle later. In the gap
+  the core sees the request low. The slave's reset-state synchronizer
+  samples the gap, one stage resolves late, and the slave shows the core
+  running for two ``pclk`` cycles while the core is in its second reset.
+  The slave captures a register write at the last of these edges. The
+  second reset ends before the request has passed the core's synchronizer,
+  so the core, out of reset and having seen the request low, carries out
+  the write after the slave has already ended the transfer with
+  ``apb_slverr``. Its acknowledge then rises with no transfer waiting for
+  it. The model passes from 12 ``clk_core`` cycles.
+* The minimum reset lengths keep the handshake safe at any steady ratio
+  from 1 to 10 ``clk_core`` edges in a ``pclk`` cycle, checked as windows
+  of one edge (2 or 3 at the nominal clocks), and also when the ratio
+  swings anywhere from 1 to 4. They do not when ``pclk`` runs faster than
+  ``clk_core``, where an acknowledge reaches the slave after its transfer
+  has ended, nor when the ratio swings from 1 to 5 or more.
+* ``presetn`` must set the acknowledge synchronizer to 1. This keeps the
+  slave in wait until the reset-state synchronizer shows the core's real
+  state, so an access in the first ``pclk`` cycle after ``presetn`` is
+  served. With the synchronizer reset to 0, such an access ends with
+  ``apb_slverr`` while the core runs.
+* At the minimum reset lengths the model also passes without the flag for a
+  request seen low, because the slave always drops its request before the
+  core leaves reset. The flag is kept for a core reset that the slave never
+  sees. The handshake itself needs only one ``pclk`` edge of ``presetn``.
+
+Each case becomes a testbench case in ``test=reset_core``: a table write
+with ``core_rst_n`` asserted in each ``clk_core`` cycle around the action
+edge, and two core resets of minimum length one cycle apart with an APB
+write in every ``pclk`` cycle around the gap. Each write is either answered
+or ends with ``apb_slverr``, as the reference model predicts, and after
+``apb_slverr`` only a table word can have changed.
 
 Size
 ----

@@ -48,8 +48,10 @@ proc set_parasitics {} {
 
 proc read_constraints {} {
   read_sdc $::flow_dir/lmh_func.sdc
-  # The flow leaves scan_en and scan_mode free, so that the scan enable and reset bypass nets are buffered and shift paths get hold repair.
-  unset_case_analysis [get_ports {scan_en scan_mode}]
+  # The flow leaves scan_en free, so that the scan enable net is buffered and shift paths get hold repair.
+  # scan_mode stays held: it is static in every mode, and timing it against the functional clock would
+  # show its reset bypass as a false 10 ns path.
+  unset_case_analysis [get_ports scan_en]
 }
 
 proc load_checkpoint {name} {

@@ -150,3 +150,7 @@ if {[llength $unconstrained] > 0 || !$supplies_connected} {
   error "[llength $unconstrained] unconstrained endpoints after placement: [lrange $unconstrained 0 19]"
 }
 save_checkpoint 5_place.odb
+
+# SHIFT MODE
+# The shift constraints are read once on the saved design, so that the log check also sees their names.
+read_sdc $flow_dir/lmh_shift.sdc

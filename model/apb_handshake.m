@@ -3,7 +3,9 @@ const
   CORE_RESET_MIN_PCLK: 4;            -- core_rst_n low for at least this many pclk edges
   CORE_RESET_MIN_CLK: 16;            -- and this many clk_core edges
   TABLE_ACK_EDGES: 3;
-  RATIO_BOUND: true;                 -- 100 MHz against 40 MHz
+  -- Between two pclk edges clk_core makes two or three edges (10 ns against 25 ns). The
+  -- minimum reset lengths hold the handshake safe only within a range of this ratio.
+  RATIO_BOUND: true;
   CLK_PER_PCLK_MIN: 2;
   CLK_PER_PCLK_MAX: 3;
 
@@ -35,8 +37,7 @@ var
   core_state_sync2: core_state_t;
   core_state_sync_late: boolean;
   apb_ready: boolean;
-  apb_slverr: boolean;
-  reset_error: boolean;              -- ghost: apb_slverr given by the slave for a core reset
+  reset_error: boolean;              -- apb_slverr given by the slave for a core reset
   answer_current: boolean;           -- ghost: apb_rdata holds this transfer's result
 
   -- HELD REGISTERS, NO RESET
@@ -51,7 +52,8 @@ var
   core_reset_clk_count: 0..CORE_RESET_MIN_CLK;
   reset_sync1: boolean;
   reset_sync_late: boolean;
-  core_reset: boolean;               -- synchronized reset, active high
+  early_reset: boolean;              -- synchronizer output
+  core_reset: boolean;               -- core reset register, active high
   request_sync1: boolean;
   request_sync2: boolean;
   request_sync_late: boolean;
@@ -83,7 +85,7 @@ end;
 
 function core_reset_active(): boolean;
 begin
-  return !core_rst_n | reset_sync1 | core_reset
+  return !core_rst_n | reset_sync1 | early_reset | core_reset
     | core_state_sync1 = CORE_IN_RESET | core_state_sync2 = CORE_IN_RESET;
 end;
 
@@ -105,7 +107,6 @@ begin
   core_state_sync2 := PRESET_VALUE;
   core_state_sync_late := false;
   apb_ready := false;
-  apb_slverr := false;
   undefine reset_error;
   undefine answer_current;
 end;
@@ -141,6 +142,7 @@ begin
   core_reset_clk_count := 0;
   reset_sync1 := true;
   reset_sync_late := false;
+  early_reset := true;
   core_reset := true;
   request_sync1 := false;
   request_sync2 := false;
@@ -166,7 +168,6 @@ ruleset start: boolean; kind: kind_t; back_to_back: boolean; ack_late: boolean; 
   ==>
   var
     select_and_enable: boolean;
-    core_state: core_state_t;
     ack_rises: boolean;
   begin
     select_and_enable := master = MASTER_ACCESS;
@@ -229,7 +230,6 @@ ruleset start: boolean; kind: kind_t; back_to_back: boolean; ack_late: boolean; 
           if select_and_enable then
             if core_state_sync2 != CORE_RUNNING then
               apb_ready := true;
-              apb_slverr := true;
               reset_error := true;
               answer_current := false;
               slave := DONE;
@@ -247,14 +247,12 @@ ruleset start: boolean; kind: kind_t; back_to_back: boolean; ack_late: boolean; 
         case REQUEST:
           if core_state_sync2 != CORE_RUNNING then
             apb_ready := true;
-            apb_slverr := true;
             reset_error := true;
             answer_current := false;
             request := false;
             slave := DONE;
           elsif ack_sync2 then
             apb_ready := true;
-            undefine apb_slverr;
             reset_error := false;
             answer_current := cross_current;
             request := false;
@@ -262,8 +260,7 @@ ruleset start: boolean; kind: kind_t; back_to_back: boolean; ack_late: boolean; 
           end;
         case DONE:
           apb_ready := false;
-          apb_slverr := false;
-          undefine reset_error;
+                  undefine reset_error;
           undefine answer_current;
           slave := WAIT;
       end;
@@ -339,7 +336,8 @@ ruleset request_late: boolean; reset_late: boolean do
     request_sync_late := request_late;
     assert !request_rises | (!ack & pending = 0) "request rises while the core is busy";
 
-    core_reset := reset_sync1;
+    core_reset := early_reset;
+    early_reset := reset_sync1;
     reset_sync1 := sample(!core_rst_n, reset_sync1, reset_late);
     reset_sync_late := reset_late;
 

@@ -54,6 +54,7 @@ var
   read_next: count_t;
   space: credit_t;
   taken: count_t;
+  last_taken: boolean;               -- the word of the last bin was taken at the previous edge
   read_address_register: access_t;
   read_sram_stage: access_t;         -- drives the zero write on port B
   read_word_valid: boolean;
@@ -64,6 +65,7 @@ var
 
   -- GHOST
   ghost: array [address_t] of bin_t;
+  resets_stopped: boolean;
 
 function clamp(sum: sum_t): bin_t;
 begin
@@ -129,6 +131,7 @@ begin
   undefine read_next;
   undefine space;
   undefine taken;
+  last_taken := false;
   clear_access(read_address_register);
   clear_access(read_sram_stage);
   read_word_valid := false;
@@ -145,6 +148,7 @@ begin
     memory[address] := 0;
     ghost[address] := 0;
   end;
+  resets_stopped := false;
 end;
 
 ruleset update: 0..UPDATE_CHOICES; control: control_t; ro_ready: boolean; reset: boolean do
@@ -154,6 +158,7 @@ ruleset update: 0..UPDATE_CHOICES; control: control_t; ro_ready: boolean; reset:
        | (phase = IDLE & (control = READOUT_COMMAND | control = CLEAR_COMMAND))
        | (phase = DRAIN & upstream_pending & control = UPSTREAM_ENDS))
     & (!ro_ready | fifo_count > 0)
+    & (!reset | (update = 0 & control = NO_CONTROL & !ro_ready & !resets_stopped))
   ==>
   var
     read_enable: boolean;
@@ -358,12 +363,13 @@ ruleset update: 0..UPDATE_CHOICES; control: control_t; ro_ready: boolean; reset:
           upstream_pending := false;
         end;
       case READOUT:
-        if take & taken = ADDRESS_COUNT then
+        if last_taken then
           phase := IDLE;
           undefine read_next;
           undefine space;
           undefine taken;
         end;
+        last_taken := take & taken = ADDRESS_COUNT;
       case CLEARING:
         if clear_address = ADDRESS_COUNT - 1 then
           phase := IDLE;
@@ -385,6 +391,13 @@ ruleset update: 0..UPDATE_CHOICES; control: control_t; ro_ready: boolean; reset:
   end;
 end;
 
+rule "resets stop"
+  !resets_stopped
+==>
+begin
+  resets_stopped := true;
+end;
+
 -- PROPERTIES
 invariant "every settled bin equals its in-order saturated sum"
   forall address: address_t do
@@ -398,8 +411,8 @@ invariant "every settled bin equals its in-order saturated sum"
 invariant "no update while a readout or clear runs"
   (phase = READOUT | phase = CLEARING) -> !(crossbar.valid | read_stage.valid | add_stage.valid | write_stage.valid);
 
-liveness "every command returns to idle"
-  phase = IDLE;
+liveness "every command returns to idle once the resets stop"
+  !resets_stopped | phase = IDLE;
 
 cover "update two behind a write to its bin"
   add_stage.valid & hit_two & !hit_one;

@@ -543,19 +543,19 @@ module lmh_model
       else if (arm_write)
         armed <= 1'b1;
 
-      // Counters, a write at the edge of an increment wins
+      // Counters, one edge after acceptance; a write at the edge of an increment wins
       if (write_ok && word == WORD_CNT_ACCEPTED)
         count_accepted <= '0;
       else
-        count_accepted <= count_accepted + 32'(accept);
+        count_accepted <= count_accepted + 32'(stage_valid[0]);
       if (write_ok && word == WORD_CNT_DELAYED)
         count_delayed <= '0;
       else
-        count_delayed <= count_delayed + 32'(accept && ev_data[32]);
+        count_delayed <= count_delayed + 32'(stage_valid[0] && slot[newest].word[32]);
       if (write_ok && word == WORD_CNT_MARKER)
         count_marker <= '0;
       else
-        count_marker <= count_marker + 32'(accept && ev_data[33]);
+        count_marker <= count_marker + 32'(stage_valid[0] && slot[newest].word[33]);
       if (write_ok && word == WORD_CNT_DROPPED)
         count_dropped <= '0;
       else

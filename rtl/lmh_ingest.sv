@@ -7,14 +7,12 @@ module lmh_ingest (
   input  logic [33:0] ev_data,        // time of flight [47:34] is not read
   input  logic        ready_next,
   output logic        ev_ready,
-  output logic        accept,
-  output logic        accept_delayed,
-  output logic        accept_marker,
   output logic        event_valid,
   output logic [33:0] event_data,
   output logic        busy
 );
 
+  logic accept;
   logic gated_clk;
 
   // READY
@@ -25,8 +23,6 @@ module lmh_ingest (
 
   // HANDSHAKE
   assign accept = ev_valid & ev_ready;
-  assign accept_delayed = accept & ev_data[32];
-  assign accept_marker = accept & ev_data[33];
 
   // EVENT REGISTER
   always_ff @(posedge clk) begin

@@ -78,6 +78,12 @@ module lmh_top (
   logic        event_valid;
   logic [33:0] event_data;
 
+  // The counters take the ingest register, one edge after acceptance, because the port's input delay
+  // leaves too little of the cycle for a 32-bit count.
+  assign accept = event_valid;
+  assign accept_delayed = event_valid & event_data[32];
+  assign accept_marker = event_valid & event_data[33];
+
   logic               lookup_valid;
   logic               lookup_marker;
   logic               lookup_delayed;
@@ -281,9 +287,6 @@ module lmh_top (
     .ev_data(ev_data[33:0]),
     .ready_next(ready_next),
     .ev_ready(ev_ready),
-    .accept(accept),
-    .accept_delayed(accept_delayed),
-    .accept_marker(accept_marker),
     .event_valid(event_valid),
     .event_data(event_data),
     .busy(ingest_busy)

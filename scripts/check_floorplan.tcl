@@ -7,7 +7,7 @@ set spec_aspect 1.5
 set spec_gap 10.0
 set spec_corridor 60.0
 set spec_row_end 10.0
-set placed_utilization_range {0.45 0.55}
+set placed_utilization_range {0.45 0.55}  ;# before the clock tree and timing repair
 set spec_top_layer Metal5
 
 set failures 0
@@ -159,7 +159,7 @@ foreach row [list north south] {
     lappend keep_outs [list [lindex $west 1] [lindex $west 2] [lindex $east 0] [lindex $west 3]]
   }
   set gaps [lmap gap $gaps { format %.2f $gap }]
-  set widths [list $spec_gap [expr {$row eq "north" ? $spec_corridor : $spec_corridor}] $spec_gap]
+  set widths [list $spec_gap $spec_corridor $spec_gap]
   set ok 1
   foreach gap $gaps width $widths {
     if {abs($gap - $width) > 0.01} {

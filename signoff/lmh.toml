@@ -26,7 +26,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
 reason = "scan chains are replaced and stitched by the flow after synthesis"
 

@@ -1,0 +1,69 @@
+Design review
+=============
+
+The architecture was reviewed in two rounds, by working concrete cases through it and recomputing its budgets. Each row is a case that failed, with its severity, the change made to the specification and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - An event at a bin centre has one corner weight of 1.0 (0x10000), which does not fit an unsigned Q0.16 weight. It wraps to 0 and the event is lost. Truncated products also leave the eight weights up to 7 LSB short of 1.0, a bias in every bin.
+     - high
+     - Weights are unsigned Q1.16. Corner (0,0,0) takes 0x10000 less the other seven, so the eight sum to exactly 1.0 before any corner is dropped.
+     - test=bank_order, test=geometry
+   * - A delayed event was negated in the weight stage and subtracted again in the bank, so randoms were added. A model written from the same text would share the error.
+     - high
+     - The weight stage alone negates. The bank always adds, which also keeps the add and subtract select out of the one-cycle loop.
+     - test=bank_order
+   * - The angular wrap mirrors bin r to 31 - r, but the radial offset was a free register. With an offset of 16.0 every wrapped corner lands one radial bin off.
+     - medium
+     - The radial centre is fixed at 15.5 bins with bin centres on whole positions. Only the scale is programmable.
+     - test=geometry
+   * - Clock gates enabled by the event valid froze the lookup and bank read registers during table reads and readout, which run with an empty pipeline. Table reads returned stale coordinates and readout sent one stale word per bank.
+     - high
+     - A register that captures SRAM data is enabled by every use of it (event, table access and readout read).
+     - test=readout, bank pipeline model
+   * - A clear or readout command during a running readout shared port B, zeroed unread bins and raised ev_ready early.
+     - medium
+     - A readout or clear command while either runs ends with apb_slverr and has no effect.
+     - test=apb_errors, test=readout
+   * - presetn is released through a synchronizer, so an APB access in the first pclk cycle after presetn rises met a slave still in reset. The write was lost or the bus hung.
+     - medium
+     - apb_ready is low while the slave is in reset and a transfer starts on apb_sel and apb_enable, so the access waits and is then served.
+     - test=reset_apb, APB handshake model
+   * - An asynchronous clear of the flops on B_MEN and B_WEN inside the SRAM's setup and hold window corrupts the word being written. RTL simulation cannot show it.
+     - low
+     - The flops that drive SRAM enables, addresses and data have no asynchronous reset and clear at the first edge of the synchronized reset.
+     - RTL structure, test=reset_core, bank pipeline model
+   * - The unit estimate comes to 37,700 cells at 11 CORDIC stages and one stage is about 580 cells, so no depth from 10 to 13 reaches 32,000. About 2,300 tied SRAM pins were not counted.
+     - medium
+     - The count is taken at the first synthesis and the depth is set within 10 to 13 to come nearest. A remaining gap corrects the planned size in the specification. Tie cells are counted.
+     - first synthesis
+   * - At 32,000 cells the core at 53% is about 2.84 mm wide, so four banks leave 100 um and not the 150 um that a 100 um corridor and 20 um gaps need.
+     - medium
+     - Gaps of 10 um and a corridor of 60 um (125 tracks each on Metal2 and Metal4 for 104 signals), which leaves 20 to 80 um for the row ends. The floorplan is redesigned before the outline is fixed if less remains.
+     - floorplan check
+   * - The clock lead was planned for ten SRAM clock pins, but there are eighteen (A_CLK and B_CLK on every bank). B_CLK at register latency needs about 700 hold cells on B_DIN and B_ADDR. The setup of the enables is +0.3 to +1.0 ns, not negative.
+     - low
+     - All eighteen clock pins lead, and the enable setup is stated.
+     - SRAM clock lead script (not yet run)
+   * - An asynchronously asserted core reset clears registers that feed the D inputs of the SRAM-driving flops, so those inputs can change inside the SRAM's setup window and corrupt a bin.
+     - medium
+     - core_rst_n is synchronized for assertion as well as release, and every clk_core register has a synchronous reset.
+     - RTL structure, test=reset_core
+   * - A reset of one clock domain clears the address or data that the other domain is about to sample, so the core can carry out an access with cleared fields.
+     - medium
+     - The held registers of the crossing (address, data, direction, read data and error) have no reset in either domain.
+     - test=reset_core, test=reset_apb, test=reset_both, APB handshake model
+   * - The ev_ready budget of 3.2 ns from flop to pin (output delay 6.5 ns) leaves out the insertion delay of the clock tree, which adds to that path once the tree is built.
+     - high
+     - The ev_ready register sits on an early branch of the clock tree with at most 2.2 ns of insertion delay at the slow corner, and every port budget includes the insertion delay.
+     - SRAM clock lead script (not yet run)
+   * - After a clear command the ECO's floor flag stays set and is reported against the next frame, since only the end of a readout clears it.
+     - low
+     - The ECO clears the flag when a clear command ends as well as when a readout ends.
+     - test=readout (ECO revision)
