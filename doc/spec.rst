@@ -755,9 +755,14 @@ or ends with ``apb_slverr``, as the reference model predicts, and after
 Size
 ----
 
-The planned size is 32,000 cells. ``CORDIC_ITERATIONS`` is set at the
-first synthesis to the value from 10 to 13 that comes nearest; the
-figures are in the runs record.
+The plan estimated 32,000 cells. The first synthesis gave 58,956 cells at
+10 CORDIC iterations, and 54,871 once the products were Booth recoded.
+The two transform lanes take 18,488 of them: the kit has no full-adder
+cell, so each signed 12x12 product costs about 950 cells. One CORDIC
+iteration costs about 610 cells, so every added iteration moves the count
+further from the estimate, and ``CORDIC_ITERATIONS`` is 10. The planned
+size is corrected to about 55,000 cells from these figures; the design is
+neither padded nor cut.
 
 Floorplan
 ---------

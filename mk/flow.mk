@@ -30,6 +30,10 @@ $(eval $(call lmh_stamp,floorplan,$(LMH_BUILD)/1_synth.v flow/floorplan.tcl $(LM
 $(eval $(call lmh_stamp,scan,$(LMH_BUILD)/2_floorplan.odb flow/scan_replace.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,pdn,$(LMH_BUILD)/3_scan.odb flow/pdn.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,place,$(LMH_BUILD)/4_pdn.odb flow/place.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,stitch,$(LMH_BUILD)/5_place.odb flow/scan_stitch.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,cts,$(LMH_BUILD)/5_1_stitch.odb flow/cts.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,route,$(LMH_BUILD)/6_cts.odb flow/route.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,final,$(LMH_BUILD)/7_route.odb flow/final.tcl flow/stream_gds.py $(LMH_COMMON)))
 
 # STAGES
 $(LMH_BUILD)/1_synth.v: $(LMH_BUILD)/stamps/synth.sha256
@@ -55,12 +59,35 @@ $(LMH_BUILD)/5_place.odb: $(LMH_BUILD)/stamps/place.sha256
 	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/5_place.log flow/place.tcl
 	$(call lmh_log_check,$(LMH_BUILD)/logs/5_place.log)
 
-.PHONY: synth floorplan scan pdn place
+$(LMH_BUILD)/5_1_stitch.odb: $(LMH_BUILD)/stamps/stitch.sha256
+	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/5_1_stitch.log flow/scan_stitch.tcl
+	$(call lmh_log_check,$(LMH_BUILD)/logs/5_1_stitch.log)
+
+$(LMH_BUILD)/6_cts.odb: $(LMH_BUILD)/stamps/cts.sha256
+	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/6_cts.log flow/cts.tcl
+	$(call lmh_log_check,$(LMH_BUILD)/logs/6_cts.log)
+
+$(LMH_BUILD)/7_route.odb: $(LMH_BUILD)/stamps/route.sha256
+	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/7_route.log flow/route.tcl
+	$(call lmh_log_check,$(LMH_BUILD)/logs/7_route.log)
+
+# The final stage writes the database, DEF, netlist and SDC, and streams the GDS from that DEF.
+$(LMH_BUILD)/8_final.odb: $(LMH_BUILD)/stamps/final.sha256
+	$(LMH_OPENROAD) -log $(LMH_BUILD)/logs/8_final.log flow/final.tcl
+	$(call lmh_log_check,$(LMH_BUILD)/logs/8_final.log)
+	klayout -b -r flow/stream_gds.py -rd def_file=$(LMH_BUILD)/8_final.def -rd gds_file=$(LMH_BUILD)/8_final.gds \
+	  > $(LMH_BUILD)/logs/8_gds.log 2>&1 || { tail -20 $(LMH_BUILD)/logs/8_gds.log; rm -f $@; exit 1; }
+
+.PHONY: synth floorplan scan pdn place stitch cts route final
 synth: $(LMH_BUILD)/1_synth.v
 floorplan: $(LMH_BUILD)/2_floorplan.odb
 scan: $(LMH_BUILD)/3_scan.odb
 pdn: $(LMH_BUILD)/4_pdn.odb
 place: $(LMH_BUILD)/5_place.odb
+stitch: $(LMH_BUILD)/5_1_stitch.odb
+cts: $(LMH_BUILD)/6_cts.odb
+route: $(LMH_BUILD)/7_route.odb
+final: $(LMH_BUILD)/8_final.odb
 
 # CHECKS
 .PHONY: check-floorplan check-floorplan-case layout-png ci-flow

@@ -1,0 +1,41 @@
+source [file dirname [info script]]/common.tcl
+load_checkpoint 7_route.odb 1
+
+# FILL
+# Plain fill only: the kit's decap cells break Metal1 spacing against routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# DATABASE AND VIEWS
+save_checkpoint 8_final.odb
+write_def $build_dir/8_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/8_final.v
+write_sdc -no_timestamp $build_dir/8_final.sdc
+
+# PARASITICS
+# Extracted at the kit's nominal rules; the corners' own scaling is left to sign-off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build_dir/8_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/8_final.spef
+}
+
+# REPORT
+set timing_report $report_dir/8_final_timing.txt
+report_tns -digits 3 > $timing_report
+report_wns -digits 3 >> $timing_report
+report_worst_slack -max -digits 3 >> $timing_report
+report_worst_slack -min -digits 3 >> $timing_report
+foreach corner {slow fast} {
+  puts $corner
+  report_worst_slack -max -corner $corner -digits 3
+  report_worst_slack -min -corner $corner -digits 3
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $timing_report
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing_report
+report_design_area >> $timing_report
+report_tns -digits 3
+report_wns -digits 3
+report_design_area

@@ -1,0 +1,71 @@
+source [file dirname [info script]]/common.tcl
+load_checkpoint 6_cts.odb 1
+
+proc report_stage {name} {
+  global report_dir
+  set timing_report $report_dir/$name.txt
+  report_tns -digits 3 > $timing_report
+  report_wns -digits 3 >> $timing_report
+  report_worst_slack -min -digits 3 >> $timing_report
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $timing_report
+  report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing_report
+  report_tns -digits 3
+  report_wns -digits 3
+  report_worst_slack -min -digits 3
+}
+
+# GLOBAL ROUTE
+# Metal2 is held back hardest, since the pin access crowds it and the detailed router slows most there.
+set_routing_layers -signal $routing_layers -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+# A route left with overflow is saved for the congestion map and stops the flow.
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_congestion.rpt -verbose} message]} {
+  save_checkpoint 7_global_route-failed.odb
+  error "global route: $message"
+}
+estimate_parasitics -global_routing
+report_stage 7_global_route_timing
+
+# REPAIR
+# Only what global routing broke is repaired here, on incremental routes.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement -max_displacement {500 500}
+check_placement -verbose
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair.rpt} message]} {
+  save_checkpoint 7_global_route-failed.odb
+  error "incremental global route: $message"
+}
+estimate_parasitics -global_routing
+report_stage 7_repaired_timing
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+global_connect
+
+# SETUP
+# Detailed routing is started only with setup nearly met at global route, where slack reads pessimistic.
+set setup_floor -0.25
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst_setup < $setup_floor} {
+  save_checkpoint 7_global_route-failed.odb
+  error "worst setup slack $worst_setup ns at global route, below $setup_floor ns"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -save_guide_updates -verbose 1
+set violations [detailed_route_num_drvs]
+check_antennas -report_file $report_dir/7_route_antenna.txt
+puts "ROUTE $violations router violations"
+
+save_checkpoint 7_route.odb
+if {$violations > 0} {
+  error "detailed route left $violations violations, see $report_dir/7_route_drc.rpt"
+}

@@ -1,0 +1,63 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - synthesis
+     - 31ab148
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 58,956 cells, 3.050 mm2 with macros
+   * - first placement
+     - 31ab148
+     - placement
+     - -2.486
+     - -94.6
+     -
+     - 0.099 (placer)
+     -
+     - core 3044.64 x 2018.52 um
+   * - second placement
+     - 2ad1420
+     - placement
+     - -1.406
+     - -55.1
+     - -0.79
+     - 0.099 (placer)
+     -
+     - 63,163 cells, 872,133 um2 + macros, 51.2%
+   * - third placement
+     - 85a69b0
+     - placement
+     - +0.596 (0.000 reported)
+     - 0.000
+     - -0.787
+     - 0.099 (placer)
+     -
+     - 51.2%
+   * - Booth synthesis
+     - this commit
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 54,871 cells, 3.009 mm2 with macros
+
+Records: ``synthesis.rst`` (cell count and CORDIC depth),
+``placement.rst`` (the placed timing misses and their fixes).

@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+# LIMITS
+set lead_target 0.8            ;# SRAM clock pins ahead of the registers' mean arrival, slow corner
+set lead_tolerance 0.2
+set ready_limit 2.2            ;# ev_ready register insertion delay, slow corner
+set skew_limit 0.5             ;# spread of register clock arrivals in each clock
+
+set failures 0
+proc result {item ok message} {
+  if {$ok} {
+    puts "PASS $item: $message"
+  } else {
+    puts "FAIL $item: $message"
+    incr ::failures
+  }
+}
+
+# DESIGN
+read_corners
+read_db $::env(CHECK_DB)
+set_parasitics
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      lappend sram_pins [get_pins "[$inst getName]/$pin"]
+    }
+  }
+}
+result sram_pins [expr {[llength $sram_pins] == 18}] "[llength $sram_pins] SRAM clock pins"
+set ready_pin [get_pins -quiet u_ingest.ev_ready_reg/CLK]
+result ready [expr {[llength $ready_pin] == 1}] "ev_ready register u_ingest.ev_ready_reg"
+
+# Latency of the rising edge at a pin, in ns, as {clock {corner ns}}.
+proc latency {pin} {
+  set found {}
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    dict for {corner seconds} $corners {
+      dict set found $clock $corner [expr {$seconds * 1e9}]
+    }
+  }
+  return $found
+}
+
+# MODES
+foreach mode {func shift} {
+  read_sdc $flow_dir/lmh_$mode.sdc
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach corner $corners {
+    # Register arrivals, the early ev_ready register aside
+    set means {}
+    dict for {clock pins} $registers {
+      set times {}
+      dict for {pin corner_times} $pins {
+        if {$pin eq $ready_pin || ![dict exists $corner_times $corner]} continue
+        lappend times [expr {[dict get $corner_times $corner] * 1e9}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+      dict set means $clock $mean
+      result skew [expr {$skew <= $skew_limit}] [format "%s %s %s: %d registers, mean %.3f ns, %.3f to %.3f ns, skew %.3f ns (limit %.2f)" \
+        $mode $corner $clock [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $skew $skew_limit]
+    }
+
+    # SRAM lead
+    set leads {}
+    foreach pin $sram_pins {
+      set times [latency $pin]
+      if {![dict exists $times clk_core $corner]} {
+        result lead 0 "$mode $corner: [get_full_name $pin] has no clk_core arrival"
+        continue
+      }
+      set lead [expr {[dict get $means clk_core] - [dict get $times clk_core $corner]}]
+      lappend leads $lead
+      if {$corner eq "slow"} {
+        set ok [expr {abs($lead - $lead_target) <= $lead_tolerance}]
+      } else {
+        set ok [expr {$lead > 0}]
+      }
+      if {!$ok} {
+        result lead 0 [format "%s %s: %s leads by %.3f ns" $mode $corner [get_full_name $pin] $lead]
+      }
+    }
+    if {[llength $leads] > 0} {
+      set wanted [expr {$corner eq "slow" ? [format "%.1f +- %.1f ns" $lead_target $lead_tolerance] : "ahead"}]
+      puts [format "INFO lead %s %s: SRAM clock pins lead the registers by %.3f to %.3f ns, wanted %s" \
+        $mode $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $wanted]
+    }
+
+    # ev_ready register
+    if {[llength $ready_pin] == 1} {
+      set insertion [dict get [latency $ready_pin] clk_core $corner]
+      set ok [expr {$corner ne "slow" || $insertion <= $ready_limit}]
+      result ready $ok [format "%s %s: ev_ready register insertion %.3f ns%s" $mode $corner $insertion \
+        [expr {$corner eq "slow" ? [format " (limit %.1f)" $ready_limit] : ""}]]
+    }
+  }
+}
+
+if {$failures} {
+  puts "CHECK CLOCK LEAD FAIL ($failures)"
+  exit 1
+}
+puts "CHECK CLOCK LEAD PASS"
