@@ -11,15 +11,16 @@ export TMPDIR := /tmp
 
 all: place
 
--include mk/flow.mk
--include mk/model.mk
+include mk/flow.mk
+include mk/model.mk
+include mk/verify.mk
 
 # FUNCTION
 check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # CONTINUOUS INTEGRATION
-ci: check-function ci-flow check-early check-floorplan
+ci: check-function four-state four-state-case ci-flow check-early check-floorplan
 
 check-early: build/lmh/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/lmh/5_place.odb

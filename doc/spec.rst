@@ -578,6 +578,22 @@ Full scan is inserted by the flow: eight chains, 0 to 6 on ``clk_core`` and
 7 on ``pclk``, ordered by location. No chain crosses clocks and none ends on
 a synchronizer's first stage. ``scan_out`` is tied low in the RTL.
 
+Floor at zero (ECO revision)
+----------------------------
+
+A later revision, made as an ECO on the frozen layout, holds at zero any
+bin that a delayed event would take below zero. In each bank the clamp's
+select gains one condition: a delayed update whose clamped result would be
+negative writes zero instead. Since bins start at zero after a clear and
+prompt weights are positive, no bin of that revision is ever negative.
+Every floored update sets the sticky ``STATUS[3]`` (``floored``). The flag
+belongs to the frame: it clears at the edge that ends a readout and at the
+edge that ends a clear, so a frame discarded with a clear does not report
+its floor against the next frame. In the base revision ``STATUS[3]`` reads
+0. The ECO's tests add a floored bin, the flag set and read, the flag
+cleared by a readout, and the flag cleared by a clear followed by a frame
+of prompt events only.
+
 Model checking
 --------------
 

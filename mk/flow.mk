@@ -106,8 +106,54 @@ check-floorplan-case: $(LMH_BUILD)/5_place.odb
 	  { echo "check_floorplan failed, but not on the orientation"; exit 1; }
 	@echo "check_floorplan fails on a flipped bank, as it must"
 
-layout-png: $(LMH_BUILD)/5_place.odb
+# ROUTED DESIGN CHECKS
+.PHONY: check-clock-lead check-clock-lead-case check-layout check-layout-case check-loop check-loop-case
+check-clock-lead: $(LMH_BUILD)/8_final.odb
+	CHECK_DB=$(LMH_BUILD)/8_final.odb CHECK_SPEF=$(LMH_BUILD)/8_final.spef \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_clock_lead.log scripts/check_clock_lead.tcl
+
+# The case moves one bank's SRAM clock pins onto a register leaf, and the check must name the lost lead.
+check-clock-lead-case: $(LMH_BUILD)/6_cts.odb
+	@mkdir -p $(LMH_BUILD)/cases
+	LMH_CASE_IN=$(LMH_BUILD)/6_cts.odb LMH_CASE_OUT=$(LMH_BUILD)/cases/late_sram_clock.odb \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/case_late_sram_clock.log tests/cases/late_sram_clock.tcl
+	@if CHECK_DB=$(LMH_BUILD)/cases/late_sram_clock.odb \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_late_sram_clock.log scripts/check_clock_lead.tcl; then \
+	  echo "check_clock_lead passed a bank clocked with the registers"; exit 1; fi
+	@grep -q 'FAIL lead: .*gen_bank.0.' $(LMH_BUILD)/logs/check_late_sram_clock.log || \
+	  { echo "check_clock_lead failed, but not on bank 0's lead"; exit 1; }
+	@echo "check_clock_lead fails on a bank clocked with the registers, as it must"
+
+check-layout: $(LMH_BUILD)/8_final.odb
+	CHECK_DB=$(LMH_BUILD)/8_final.odb $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_layout.log scripts/check_layout.tcl
+
+# The case draws a supply strap on TopMetal2, and the check must find it.
+check-layout-case: $(LMH_BUILD)/8_final.odb
+	@mkdir -p $(LMH_BUILD)/cases
+	LMH_CASE_IN=$(LMH_BUILD)/8_final.odb LMH_CASE_OUT=$(LMH_BUILD)/cases/topmetal2_strap.odb \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/case_topmetal2_strap.log tests/cases/topmetal2_strap.tcl
+	@if CHECK_DB=$(LMH_BUILD)/cases/topmetal2_strap.odb \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_topmetal2_strap.log scripts/check_layout.tcl; then \
+	  echo "check_layout passed a TopMetal2 strap"; exit 1; fi
+	@grep -q 'FAIL topmetal2' $(LMH_BUILD)/logs/check_topmetal2_strap.log || \
+	  { echo "check_layout failed, but not on TopMetal2"; exit 1; }
+	@echo "check_layout fails on a TopMetal2 strap, as it must"
+
+check-loop: $(LMH_BUILD)/8_final.odb
+	CHECK_DB=$(LMH_BUILD)/8_final.odb CHECK_SPEF=$(LMH_BUILD)/8_final.spef \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_loop.log scripts/check_loop.tcl
+
+# The case gives bank 3's loop two cycles, and the check must refuse it.
+check-loop-case: $(LMH_BUILD)/8_final.odb
+	@if CHECK_DB=$(LMH_BUILD)/8_final.odb CHECK_SPEF=$(LMH_BUILD)/8_final.spef CHECK_EXTRA_SDC=tests/cases/loop_multicycle.sdc \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_loop_multicycle.log scripts/check_loop.tcl; then \
+	  echo "check_loop passed a two-cycle loop"; exit 1; fi
+	@grep -q 'FAIL loop: bank 3, slow setup: 2 cycle' $(LMH_BUILD)/logs/check_loop_multicycle.log || \
+	  { echo "check_loop failed, but not on bank 3's loop"; exit 1; }
+	@echo "check_loop fails on a two-cycle loop, as it must"
+
+layout-png: $(LMH_BUILD)/8_final.odb
 	@mkdir -p runs
-	python3 scripts/layout_png.py $(LMH_BUILD)/5_place.odb runs/lmh_place.png
+	python3 scripts/layout_png.py $(LMH_BUILD)/8_final.odb runs/layout.png
 
 ci-flow: place check-floorplan check-floorplan-case

@@ -54,7 +54,7 @@ four-state-case: verify-kit
 # SCAN SHIFT SIMULATION
 # Cells are read from Liberty by Yosys, which leaves out the clock gates (tests/scan/clock_gate_cells.v), and
 # the SRAMs, which no chain passes, are empty.
-SCAN_NETLIST ?= build/lmh/final.v
+SCAN_NETLIST ?= build/lmh/8_final.v
 SCAN_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_SRAM_LIBERTY = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
