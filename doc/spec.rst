@@ -730,6 +730,9 @@ The model found these cases:
   ends the transfer with ``apb_slverr``. No order of checks in the slave
   avoids this, because the acknowledge can fall between two ``pclk`` edges.
   A register write is undone by the reset anyway, but a table write stays.
+  For a table write the window runs from two edges before to three edges
+  after the action edge, since its acknowledge rises three edges late
+  (``test=reset_core`` sweeps it).
   We accept this outcome. After a core reset, software must treat a table
   word written by the last transfer before it as unknown. The model allows
   ``apb_slverr`` after the action edge only when a core reset follows it.

@@ -624,6 +624,7 @@ module lmh_tb;
   // COMPARISON WITH THE MODEL
   bit core_judged = 0;
   bit pclk_judged = 0;
+  bit compare_hold = 0;                                    // the model cannot follow scan_mode
   int core_low_edges = 0;
   bit event_was_taken = 0;
 
@@ -673,16 +674,18 @@ module lmh_tb;
 
     event_was_taken = 0;
     if (core_judged) begin
-      check_port("ev_ready", 32'(dut_ev_ready), 32'(model_ev_ready));
-      check_port("ro_valid", 32'(dut_ro_valid), 32'(model_ro_valid));
-      if (dut_ro_valid || model_ro_valid)
-        compare_readout_word();
-      else begin
-        check_port("ro_data", dut_ro_data, model_ro_data);
-        check_port("ro_last", 32'(dut_ro_last), 32'(model_ro_last));
-        if (dut_ro_data !== 32'h0 || dut_ro_last !== 1'b0)
-          fail($sformatf("ro_data %08h, ro_last %0d while ro_valid is low", dut_ro_data, dut_ro_last));
+      if (!compare_hold) begin
+        check_port("ev_ready", 32'(dut_ev_ready), 32'(model_ev_ready));
+        check_port("ro_valid", 32'(dut_ro_valid), 32'(model_ro_valid));
+        if (dut_ro_valid || model_ro_valid)
+          compare_readout_word();
+        else begin
+          check_port("ro_data", dut_ro_data, model_ro_data);
+          check_port("ro_last", 32'(dut_ro_last), 32'(model_ro_last));
+        end
       end
+      if (!dut_ro_valid && (dut_ro_data !== 32'h0 || dut_ro_last !== 1'b0))
+        fail($sformatf("ro_data %08h, ro_last %0d while ro_valid is low", dut_ro_data, dut_ro_last));
       check_port("scan_out", 32'(dut_scan_out), 32'h0);
 
       if (ev_valid && dut_ev_ready) begin
@@ -711,6 +714,7 @@ module lmh_tb;
   logic last_apb_slverr = 0;
   logic last_apb_ready = 0;
   bit presetn_fell = 0;
+  longint capture_cycle = -1;                             // first clk_core edge after the access phase's first pclk edge
 
   always @(negedge presetn)
     presetn_fell = 1;
@@ -718,10 +722,14 @@ module lmh_tb;
   task automatic pclk_sample();
     if (!pclk_judged && !presetn)
       pclk_judged = 1;
+    if (apb_sel && apb_enable && capture_cycle < 0)
+      capture_cycle = core_cycle;
     if (pclk_judged) begin
-      check_pclk_port("apb_ready", 32'(dut_apb_ready), 32'(model_apb_ready));
-      check_pclk_port("apb_slverr", 32'(dut_apb_slverr), 32'(model_apb_slverr));
-      check_pclk_port("apb_rdata", dut_apb_rdata, model_apb_rdata);
+      if (!compare_hold) begin
+        check_pclk_port("apb_ready", 32'(dut_apb_ready), 32'(model_apb_ready));
+        check_pclk_port("apb_slverr", 32'(dut_apb_slverr), 32'(model_apb_slverr));
+        check_pclk_port("apb_rdata", dut_apb_rdata, model_apb_rdata);
+      end
       if (!presetn && dut_apb_ready)
         fail("apb_ready high while presetn is low");
       if (dut_apb_ready && !(apb_sel && apb_enable))
@@ -751,6 +759,7 @@ module lmh_tb;
 
   task automatic apb_begin(input bit write, input logic [12:0] address, input logic [31:0] data);
     apb_completed = 0;
+    capture_cycle = -1;
     transfer_start = core_cycle;
     apb_sel = 1'b1;
     apb_enable = 1'b0;
@@ -2122,6 +2131,172 @@ module lmh_tb;
     check_counters();
   endtask
 
+  // A table write meets core_rst_n falling in each clk_core cycle from 8
+  // before to 4 after its action edge, the third clk_core edge after the pclk
+  // edge that captures the transfer. The core acts only if its core reset,
+  // three edges behind core_rst_n, is still low before the action edge, and a
+  // write it has acted on reaches the SRAM at the next edge even if the core
+  // reset acts there.
+  task automatic table_write_sweep();
+    logic [31:0] data, value, read_a, read_b;
+    logic [31:0] old [2];
+    logic [31:0] read [2];
+    bit error, lost, taken, read_error;
+    int action_offset, crystal, kind, refused_taken, changed;
+    longint first_edge, fall_edge;
+    logic [12:0] base;
+    string pattern;
+    refused_taken = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      // action edge of the same write with no reset
+      crystal = crystal_pool[phase];
+      value = crystal_entry(crystal, 415.0);
+      align_clocks();
+      core_ticks(3 * phase);
+      first_edge = core_cycle;
+      repeat (2) pclk_tick();
+      raw_access(1, ADDR_TABLE_BOTH | 13'(crystal << 2), value, data, error, lost);
+      if (error)
+        fail("table write with no reset ended with apb_slverr");
+      table_a[crystal] = value;
+      table_b[crystal] = value;
+      action_offset = int'(capture_cycle + 2 - first_edge);
+
+      pattern = "";
+      for (int offset = -8; offset <= 4; offset++) begin
+        crystal = crystal_pool[2 + phase * 13 + offset + 8];
+        kind = (offset + 8 + phase) % 3;
+        base = kind == 0 ? ADDR_TABLE_A : (kind == 1 ? ADDR_TABLE_B : ADDR_TABLE_BOTH);
+        old[0] = table_a[crystal];
+        old[1] = table_b[crystal];
+        value = crystal_entry(crystal, 420.0 + real'(offset));
+        align_clocks();
+        core_ticks(3 * phase);
+        first_edge = core_cycle;
+        fork
+          begin
+            repeat (2) pclk_tick();
+            raw_access(1, base | 13'(crystal << 2), value, data, error, lost);
+          end
+          begin
+            core_ticks(action_offset + offset);
+            fall_edge = core_cycle;
+            core_reset_fall();
+            core_ticks(core_reset_cycles);
+            core_reset_rise();
+          end
+        join
+        if (fall_edge - (capture_cycle + 2) != offset)
+          fail($sformatf("bench: core_rst_n fell %0d edges from the action edge, planned %0d",
+                         fall_edge - (capture_cycle + 2), offset));
+        access_after_core_reset();
+        raw_access(0, ADDR_TABLE_A | 13'(crystal << 2), 32'h0, read_a, read_error, lost);
+        if (read_error)
+          fail("table read after a core reset ended with apb_slverr");
+        raw_access(0, ADDR_TABLE_B | 13'(crystal << 2), 32'h0, read_b, read_error, lost);
+        if (read_error)
+          fail("table read after a core reset ended with apb_slverr");
+
+        // either no word changed or exactly the written ones did
+        read[0] = read_a;
+        read[1] = read_b;
+        changed = 0;
+        for (int side = 0; side < 2; side++) begin
+          if (kind == 1 - side) begin
+            if (read[side] !== old[side])
+              fail($sformatf("table write with core_rst_n at %0d changed the other table", offset));
+          end else if (read[side] === value)
+            changed++;
+          else if (read[side] !== old[side])
+            fail($sformatf("table write with core_rst_n at %0d reads %08h, neither old %08h nor new %08h",
+                           offset, read[side], old[side], value));
+        end
+        taken = changed > 0;
+        if (kind == 2 && changed == 1)
+          fail($sformatf("write to both tables with core_rst_n at %0d changed one table only", offset));
+        if (!error && !taken)
+          fail($sformatf("table write answered with core_rst_n at %0d, but the word reads the old value", offset));
+        if (offset <= -3 && (!error || taken))
+          fail($sformatf("core_rst_n %0d edges before the action edge: the write %s", -offset,
+                         error ? "took effect" : "was answered"));
+        if (offset >= -2 && !taken)
+          fail($sformatf("core_rst_n %0d edges from the action edge: the core acted, but the word was not written",
+                         offset));
+        if (error && taken)
+          refused_taken++;
+        if (kind != 1)
+          table_a[crystal] = read_a;
+        if (kind != 0)
+          table_b[crystal] = read_b;
+        pattern = {pattern, !error ? "a" : (taken ? "W" : "e")};
+      end
+      $display("reset_core: table write, core_rst_n from -8 to +4 edges of the action edge, phase %0d: %s",
+               phase, pattern);
+    end
+    if (refused_taken == 0)
+      fail("bench: no table write ended with apb_slverr after taking effect");
+  endtask
+
+  // Two core resets of minimum length, one clk_core cycle apart, and a
+  // register write issued in each pclk cycle around the gap, for each place of
+  // the gap against pclk. No write can be acted on before the first reset, so
+  // a write must read back only if it was answered. A refused write that
+  // lasted over three pclk cycles was taken up while the APB side saw the gap.
+  task automatic double_reset_sweep();
+    logic [31:0] data, value, scale;
+    bit error, lost, write_error, long_refusal;
+    longint longest, length;
+    int gap_captures;
+    string pattern;
+    longest = 0;
+    gap_captures = 0;
+    for (int phase = 0; phase < 5; phase++) begin
+      pattern = "";
+      for (int lead = 2; lead < 16; lead++) begin
+        value = 32'(16'h2000 + phase * 16 + lead);
+        align_clocks();
+        core_ticks(phase);
+        fork
+          begin
+            core_reset_fall();
+            core_ticks(core_reset_cycles);
+            core_reset_rise();
+            core_tick();
+            core_reset_fall();
+            core_ticks(core_reset_cycles);
+            core_reset_rise();
+          end
+          begin
+            repeat (lead) pclk_tick();
+            raw_access(1, ADDR_RADIAL_SCALE, value, data, write_error, lost);
+            length = transfer_end - transfer_start;
+          end
+        join
+        if (length > longest)
+          longest = length;
+        if (length > 40)
+          fail($sformatf("write around two core resets took %0d clk_core cycles", length));
+        access_after_core_reset();
+        raw_access(0, ADDR_RADIAL_SCALE, 32'h0, scale, error, lost);
+        if (error)
+          fail("read of RADIAL_SCALE after two core resets ended with apb_slverr");
+        if (write_error && scale !== 32'h0)
+          fail($sformatf("write ended with apb_slverr around two core resets, yet RADIAL_SCALE reads %08h", scale));
+        if (!write_error && scale !== value)
+          fail($sformatf("write answered around two core resets, yet RADIAL_SCALE reads %08h, not %08h", scale, value));
+        radial_scale = scale[15:0];
+        long_refusal = write_error && real'(length) * period_ns > 3.5 * PCLK_PERIOD;
+        if (long_refusal)
+          gap_captures++;
+        pattern = {pattern, !write_error ? "a" : (long_refusal ? "E" : "e")};
+      end
+      $display("reset_core: write issued 2 to 15 pclk cycles into two core resets, gap phase %0d: %s", phase, pattern);
+    end
+    $display("reset_core: longest write around two core resets %0d clk_core cycles", longest);
+    if (gap_captures == 0)
+      fail("bench: no write was taken up by the APB side in the gap between the resets");
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     bit error, lost;
@@ -2235,6 +2410,11 @@ module lmh_tb;
       fail($sformatf("interrupted clear: address %0d cleared but address %0d kept", zeroed_top, kept_bottom));
     if (zeroed_top < 0 || kept_bottom >= 1024)
       fail("interrupted clear: no bin cleared or none kept");
+
+    // cases from the handshake model
+    table_write_sweep();
+    double_reset_sweep();
+    check_tables();
   endtask
 
   // TEST: APB RESET
@@ -2243,6 +2423,29 @@ module lmh_tb;
     presetn = 1'b0;
     repeat (cycles) pclk_tick();
     presetn = 1'b1;
+  endtask
+
+  // presetn alone leaves events flowing and a running readout sending
+  task automatic presetn_pulse_checked(input int cycles);
+    bit done = 0;
+    int watched = 0;
+    fork
+      begin
+        presetn_pulse(cycles);
+        core_ticks(4);
+        done = 1;
+      end
+      while (!done) begin
+        @(core_sampled);
+        watched++;
+        if (sw_ingest && busy_state == IDLE && !(ev_valid && dut_ev_ready))
+          fail("no event taken in a cycle of a presetn pulse, with CTRL.ingest 1 and ev_valid high");
+        if (readout_expected && readout_index > 0 && readout_index < BINS - 16 && !dut_ro_valid)
+          fail("ro_valid low during a presetn pulse in mid-readout");
+      end
+    join
+    if (watched < cycles * 2)
+      fail("bench: presetn pulse not watched");
   endtask
 
   // A write meets presetn in each pclk cycle of its transfer. The access that
@@ -2296,20 +2499,24 @@ module lmh_tb;
     start(SCANNER, 32);
 
     // events and a readout carry on through presetn
+    source_valid_percent = 100;
     source_random = 1;
     ingest(1);
     core_ticks(200);
-    presetn_pulse(4);
+    presetn_pulse_checked(4);
     core_ticks(300);
-    presetn_pulse(7);
+    presetn_pulse_checked(7);
+    reg_check(ADDR_CTRL, 32'h1, 32'hFFFFFFFF);
+    reg_check(ADDR_STATUS, 32'h0, 32'h3);
     ingest(0);
     source_quiet();
+    check_counters();
     ready_percent = 80;
     reg_write(ADDR_CTRL, CTRL_READOUT);
     core_ticks(1500);
-    presetn_pulse(4);
+    presetn_pulse_checked(4);
     core_ticks(40);
-    presetn_pulse(4);
+    presetn_pulse_checked(4);
     reg_check(ADDR_STATUS, 32'h3, 32'hF);
     readout_wait();
     ready_percent = 100;
@@ -2457,6 +2664,30 @@ module lmh_tb;
           fail($sformatf("RADIAL_SCALE reads %08h after presetn, neither %08h nor %08h", data, old, value));
         radial_scale = data[15:0];
       end
+
+    // scan_mode while both resets are held. The model has no scan_mode, so
+    // the ports are not compared from its rise until both resets have been
+    // held again for their minimum length after it falls.
+    source_random = 1;
+    ingest(1);
+    core_ticks(200);
+    core_reset_fall();
+    presetn = 1'b0;
+    core_ticks(core_reset_cycles);
+    compare_hold = 1;
+    scan_mode = 1'b1;
+    core_ticks(6);
+    scan_mode = 1'b0;
+    core_ticks(core_reset_cycles);
+    compare_hold = 0;
+    core_ticks(2);
+    presetn = 1'b1;
+    core_reset_rise();
+    source_random = 0;
+    access_after_core_reset();
+    check_reset_values();
+    clear_bins();
+    check_tables();
 
     // the block works after all of it
     calibrate(SCANNER);
