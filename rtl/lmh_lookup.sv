@@ -14,6 +14,8 @@ module lmh_lookup (
   input  logic [31:0]        table_wdata,
   output logic [31:0]        table_rdata_a,
   output logic [31:0]        table_rdata_b,
+  output logic               upcoming_valid,      // E2, for the choice of coefficient set
+  output logic               upcoming_marker,
   output logic               lookup_valid,
   output logic               lookup_marker,
   output logic               lookup_delayed,
@@ -78,6 +80,10 @@ module lmh_lookup (
       lookup_valid <= sram_valid;
     end
   end
+
+  assign upcoming_valid = sram_valid;
+
+  assign upcoming_marker = sram_marker;
 
   assign lookup_busy = event_valid | address_valid;
   assign busy = address_valid | sram_valid | lookup_valid;

@@ -19,6 +19,8 @@ module lmh_regs (
   input  logic         accept_marker,
   input  logic         lookup_valid,
   input  logic         lookup_marker,
+  input  logic         upcoming_valid,   // the event one stage before the lookup read registers (E2)
+  input  logic         upcoming_marker,
   input  logic         dropped,
   output logic [143:0] coeff,
   output logic [7:0]   ring_pitch,
@@ -57,6 +59,10 @@ module lmh_regs (
   logic [11:0][11:0] shadow;
   logic [11:0][11:0] active;
   logic              armed;
+  logic [11:0][11:0] shadow_next;
+  logic [11:0][11:0] active_next;
+  logic              armed_next;
+  logic              upcoming_swap;
   logic              swap;
   logic              coefficient_select;
   logic [3:0]        coefficient;
@@ -126,34 +132,43 @@ module lmh_regs (
   // A marker that reaches E4 while armed takes the shadow set itself, so the swap bypasses active.
   assign swap = lookup_valid && lookup_marker && armed;
 
-  assign coeff = swap ? shadow : active;
-
   assign shadow_write = write_taken && coefficient_select;
 
+  always_comb begin
+    shadow_next = shadow;
+    if (shadow_write) begin
+      shadow_next[coefficient] = wdata[11:0];
+    end
+  end
+
+  assign active_next = swap ? shadow : active;
+
   // An arm written at the edge of a swap finds the set armed, so it is lost with the swap.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      armed <= 1'b0;
-    end else if (swap) begin
-      armed <= 1'b0;
-    end else if (ctrl_write && wdata[3]) begin
-      armed <= 1'b1;
-    end
-  end
+  assign armed_next = !swap && (armed || (ctrl_write && wdata[3]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      armed <= 1'b0;
       shadow <= COEFF_RESET;
-    end else if (shadow_write) begin
-      shadow[coefficient] <= wdata[11:0];
+      active <= COEFF_RESET;
+    end else begin
+      armed <= armed_next;
+      shadow <= shadow_next;
+      active <= active_next;
     end
   end
 
+  // The set for the event entering the lookup read registers is chosen one edge early and held in a
+  // register, so that the select stays out of the products at E4. It equals the swap rule above.
+  assign upcoming_swap = upcoming_valid && upcoming_marker && armed_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      active <= COEFF_RESET;
-    end else if (swap) begin
-      active <= shadow;
+      coeff <= COEFF_RESET;
+    end else if (upcoming_swap) begin
+      coeff <= shadow_next;
+    end else begin
+      coeff <= active_next;
     end
   end
 

@@ -84,6 +84,8 @@ module lmh_top (
   assign accept_delayed = event_valid & event_data[32];
   assign accept_marker = event_valid & event_data[33];
 
+  logic               upcoming_valid;
+  logic               upcoming_marker;
   logic               lookup_valid;
   logic               lookup_marker;
   logic               lookup_delayed;
@@ -246,6 +248,8 @@ module lmh_top (
     .accept(accept),
     .accept_delayed(accept_delayed),
     .accept_marker(accept_marker),
+    .upcoming_valid(upcoming_valid),
+    .upcoming_marker(upcoming_marker),
     .lookup_valid(lookup_valid),
     .lookup_marker(lookup_marker),
     .dropped(dropped),
@@ -307,6 +311,8 @@ module lmh_top (
     .table_wdata(table_wdata),
     .table_rdata_a(table_rdata_a),
     .table_rdata_b(table_rdata_b),
+    .upcoming_valid(upcoming_valid),
+    .upcoming_marker(upcoming_marker),
     .lookup_valid(lookup_valid),
     .lookup_marker(lookup_marker),
     .lookup_delayed(lookup_delayed),
