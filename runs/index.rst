@@ -49,15 +49,24 @@ Runs
      - 0.099 (placer)
      -
      - 51.2%
-   * - Booth synthesis
-     - this commit
-     - synthesis
+   * - Booth synthesis and placement
+     - 6f92961
+     - placement
+     - +0.162
+     - 0.000
+     - -0.79
+     - 0.099 (placer)
+     -
+     - 54,871 cells synthesized, 51.3%
+   * - registered coefficient set
+     - 98b16a4
+     - placement
+     - +0.705
+     - 0.000
      -
      -
      -
-     -
-     -
-     - 54,871 cells, 3.009 mm2 with macros
+     - 51%
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes).

@@ -66,5 +66,28 @@ area 872,133 um2 with 2,272,778 um2 of macros in a core of 3044.64 x
 2018.52 um: 51.2% utilization as the specification defines it. Global
 placement ended at an overflow of 0.099.
 
+Coefficient select
+------------------
+
+Booth recoding (commit 6f92961) shrank the products but lengthened them,
+and the placed slack of the transform fell to +0.162 ns. The path began at
+the lookup's valid register: the swap select (valid, marker, armed)
+fanned out through four buffer levels to 144 mux bits ahead of the
+multipliers, 3.4 ns before the first partial product::
+
+    u_lookup.lookup_valid_reg/Q (sg13g2_sdfrbpq_1)     0.612
+    _70418_/Y (sg13g2_o21ai_1)                         2.510
+    _70419_/Y (sg13g2_inv_1)                           3.053
+    ...
+    u_transform_a.product[0][213]_reg/D                9.161
+    slack (MET)                                        0.162
+
+Commit 98b16a4 chooses the set one edge earlier, from the next values of
+the arm, shadow and active registers, and holds it in a register that the
+products read directly. The bench's cycle-by-cycle comparison with the
+model is unchanged. The same flow then gives +0.705 ns at the slow corner
+(func, ideal clocks); the worst paths are now the weight products
+(+0.705 ns) and the bank read registers (+0.987 ns).
+
 Not checked at this stage: shift-mode timing, routability beyond a trial
 global route, IR drop.
