@@ -61,8 +61,8 @@ The architecture was reviewed in two rounds, by working concrete cases through i
      - test=reset_core, test=reset_apb, test=reset_both, APB handshake model
    * - The ev_ready budget of 3.2 ns from flop to pin (output delay 6.5 ns) leaves out the insertion delay of the clock tree, which adds to that path once the tree is built.
      - high
-     - The ev_ready register sits on an early branch of the clock tree with at most 2.2 ns of insertion delay at the slow corner, and every port budget includes the insertion delay.
-     - SRAM clock lead script (not yet run)
+     - No change to the block. Port budgets count from the mean register arrival, which the chip's tree balances with the sorter's registers, so the insertion delay is not taken from the sorter's 6.5 ns. An early branch for ev_ready was tried and moved its register 1.56 ns ahead of the mean at the slow corner, which breaks the skew bar for port registers (0.5 ns), so the register stays on the balanced tree.
+     - sign-off timing (clocks port_skew, setup outputs)
    * - After a clear command the ECO's floor flag stays set and is reported against the next frame, since only the end of a readout clears it.
      - low
      - The ECO clears the flag when a clear command ends as well as when a readout ends.

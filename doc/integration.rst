@@ -44,9 +44,10 @@ chip's clock must reach the ``clk_core`` port with the latency that the
 block's timing view states. The event port needs 6.5 ns of input delay and
 6.5 ns of output delay on ``ev_ready`` from the coincidence sorter, whose
 timing is unchanged from the previous part. The readout port has 4.5 ns on
-both sides, APB 12.5 ns. The ``ev_ready`` register sits on an early branch
-of the clock tree with at most 2.2 ns of insertion delay at the slow
-corner.
+both sides, APB 12.5 ns. Every register on a port path is clocked within
+0.5 ns of the mean arrival, so the chip balances the sorter's registers,
+the DMA's and the APB master's with the block's insertion delay at each
+corner, as for any sink of its own tree.
 
 In scan shift both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are
 1, and the eight chains are ``scan_in[i]`` to ``scan_out[i]``: chains 0 to

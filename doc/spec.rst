@@ -564,9 +564,12 @@ run at 40 ns. The ``clk_core`` tree is balanced for the registers. The
 eighteen SRAM clock pins (A_CLK and B_CLK of every bank, A_CLK of each
 coordinate SRAM) sit on a shorter branch that leads the register clock by
 about 0.8 ns, which buys read margin and removes most hold buffers on the
-SRAM inputs. The ``ev_ready`` register sits on an early branch of its own
-with at most 2.2 ns of insertion delay at the slow corner, so that its
-output budget holds.
+SRAM inputs. Port budgets count from the mean clock arrival at the
+block's registers, and every register on a port path, ``ev_ready``
+included, is clocked within 0.5 ns of that mean. The chip's clock tree
+balances the coincidence sorter's registers with the same arrival, which
+the block's timing view states, so the sorter keeps its 6.5 ns on both
+sides of the event port with no early branch inside the block.
 
 Clock gates are the kit's sg13g2_slgcp_1 behind the wrapper
 ``lmh_clock_gate``, with the scan enable on ``scan_en``. The data registers

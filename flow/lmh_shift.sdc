@@ -16,6 +16,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Scan shift: the reset ports drive the flops directly, past the synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
+# Scan shift: both resets are held inactive while the chains shift, so the bypassed reset nets are static.
+set_case_analysis 1 [get_ports {core_rst_n presetn}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core pclk}]
