@@ -686,7 +686,8 @@ module lmh_tb;
       end
       if (!dut_ro_valid && (dut_ro_data !== 32'h0 || dut_ro_last !== 1'b0))
         fail($sformatf("ro_data %08h, ro_last %0d while ro_valid is low", dut_ro_data, dut_ro_last));
-      check_port("scan_out", 32'(dut_scan_out), 32'h0);
+      // scan_out is not compared: the RTL ties it low, but in the netlist it is the last flop of each
+      // stitched chain, which carries functional data while scan_en is low.
 
       if (ev_valid && dut_ev_ready) begin
         event_was_taken = 1;
