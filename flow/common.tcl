@@ -52,9 +52,14 @@ proc read_constraints {} {
   # scan_mode stays held: it is static in every mode, and timing it against the functional clock would
   # show its reset bypass as a false 10 ns path.
   unset_case_analysis [get_ports scan_en]
+  # The scan enable itself is static in both modes, so its own paths to the scan and clock gate enables are
+  # bounded by the shift period alone, over the 10 ns crossing bound. Shift paths from flop to flop stay timed.
+  set_max_delay 40.0 -from [get_ports scan_en]
 }
 
-proc load_checkpoint {name} {
+# Checkpoints from the clock tree on are timed with propagated clocks and port delays from the mean arrival.
+proc load_checkpoint {name {tree_built 0}} {
+  set ::clock_tree_built $tree_built
   read_corners
   read_db $::build_dir/$name
   read_constraints

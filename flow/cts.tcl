@@ -1,13 +1,14 @@
 source [file dirname [info script]]/common.tcl
+source $flow_dir/clock_lead.tcl
 load_checkpoint 5_1_stitch.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set core_clock [$block findNet clk_core]
 
-# EARLY SINKS
-# The SRAM clock pins and the ev_ready register leave the register tree before it is built, and get a
-# shorter branch of their own afterwards. The tree builder ignores set_clock_latency on pins.
+# SRAM CLOCK PINS
+# The SRAM clock pins leave the register tree before it is built, and get a shorter branch of their own
+# afterwards. The tree builder ignores set_clock_latency on pins.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -18,15 +19,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ready_flop [$block findInst u_ingest.ev_ready_reg]
-if {$ready_flop eq "NULL"} {
-  error "no ev_ready register u_ingest.ev_ready_reg in the netlist"
-}
-set ready_pin [$ready_flop findITerm CLK]
 if {[llength $sram_pins] != 18} {
   error "expected 18 SRAM clock pins, found [llength $sram_pins]"
 }
-foreach iterm [concat $sram_pins [list $ready_pin]] {
+foreach iterm $sram_pins {
   if {[$iterm getNet] ne $core_clock} {
     error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on clk_core"
   }
@@ -41,9 +37,10 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 estimate_parasitics -placement
 repair_clock_nets
 
-# EARLY BRANCH
-# One root on the clock port feeds a buffer for each group of SRAMs and one for the ev_ready register.
-# Each SRAM gets its own leaf buffer beside its two clock pins, which keeps the pin slew short.
+# SRAM BRANCH
+# One root on the clock port feeds a buffer for each group of SRAMs, and each SRAM gets its own leaf buffer
+# beside its two clock pins, which keeps the pin slew short. Every net is named apart from its driver, since a
+# SPEF node name that is also an instance name is read as an instance pin.
 proc center {iterms} {
   set x 0
   set y 0
@@ -84,7 +81,7 @@ foreach iterm $sram_pins {
 
 set group_buffers {}
 dict for {group iterms} $groups {
-  set group_net [odb::dbNet_create $block clk_core_sram_$group]
+  set group_net [odb::dbNet_create $block clk_core_sram_${group}_net]
   lappend group_buffers [clock_buffer clk_core_sram_$group sg13g2_buf_8 $early $group_net [center $iterms]]
   set macros [dict create]
   foreach iterm $iterms {
@@ -92,7 +89,7 @@ dict for {group iterms} $groups {
   }
   dict for {inst pins} $macros {
     set leaf_name "clk_core_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-    set leaf_net [odb::dbNet_create $block $leaf_name]
+    set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
     clock_buffer $leaf_name sg13g2_buf_8 $group_net $leaf_net [center $pins]
     foreach iterm $pins {
       $iterm connect $leaf_net
@@ -100,15 +97,9 @@ dict for {group iterms} $groups {
   }
 }
 
-set ready_net [odb::dbNet_create $block clk_core_ready]
-set ready_buffer [clock_buffer clk_core_ready sg13g2_buf_4 $early $ready_net [center [list $ready_pin]]]
-$ready_pin connect $ready_net
-
-foreach net [list $early $ready_net] {
-  $net setSigType CLOCK
-}
+$early setSigType CLOCK
 dict for {group iterms} $groups {
-  [$block findNet clk_core_sram_$group] setSigType CLOCK
+  [$block findNet clk_core_sram_${group}_net] setSigType CLOCK
 }
 foreach inst [$block getInsts] {
   if {[string match clk_core_sram_* [$inst getName]]} {
@@ -123,52 +114,18 @@ detailed_placement -max_displacement {500 500}
 estimate_parasitics -placement
 
 # LEAD
-# Each group is delayed until its SRAM pins lead the registers' mean clock arrival by about 0.8 ns at the slow corner.
 set ::clock_tree_built 1
 read_constraints
-set lead 0.8
-set lead_tolerance 0.1
-proc latency {iterm corner} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $times clk_core $corner] * 1e9}]
-}
-set delay_cells {
-  0.60 sg13g2_dlygate4sd3_1
-  0.35 sg13g2_dlygate4sd2_1
-  0.20 sg13g2_dlygate4sd1_1
-  0.08 sg13g2_buf_2
-}
-for {set round 0} {$round < 12} {incr round} {
-  set register_mean [mean_clock_arrival clk_core slow]
-  set target [expr {$register_mean - $lead}]
-  set changed 0
-  dict for {group iterms} $groups {
-    set times [lmap iterm $iterms { latency $iterm slow }]
-    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set short [expr {$target - $group_mean}]
-    puts [format "LEAD round %d %-12s registers %.3f ns, SRAM pins %.3f to %.3f ns, lead %.3f ns" $round $group \
-      $register_mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {$register_mean - $group_mean}]]
-    if {$short <= $lead_tolerance} continue
-    foreach {delay cell} $delay_cells {
-      if {$short >= $delay} break
-    }
-    set buffer [$block findInst clk_core_sram_$group]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins "clk_core_sram_$group/A"] \
-      -buffer_name clk_core_sram_${group}_delay -net_name clk_core_sram_${group}_delay
-    incr changed
-  }
-  if {!$changed} break
-  detailed_placement -max_displacement {500 500}
-  estimate_parasitics -placement
-}
-set ready_latency [latency $ready_pin slow]
-puts [format "READY u_ingest.ev_ready_reg insertion %.3f ns at the slow corner" $ready_latency]
-if {$ready_latency > 2.2} {
-  error "the ev_ready register's clock arrives [format %.3f $ready_latency] ns after the port, over 2.2 ns"
-}
+tune_sram_lead {estimate_parasitics -placement}
 
 # TIMING REPAIR
+set timing_report $report_dir/6_cts_before_repair.txt
+report_tns -digits 3 > $timing_report
+report_wns -digits 3 >> $timing_report
+report_worst_slack -min -digits 3 >> $timing_report
+report_checks -path_delay max -group_path_count 1 -format end -digits 3 >> $timing_report
+report_checks -path_delay min -group_path_count 1 -format end -digits 3 >> $timing_report
+
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05

@@ -1,5 +1,11 @@
 source [file dirname [info script]]/common.tcl
-load_checkpoint 7_route.odb 1
+
+# The final views are timed in functional mode exactly as the committed constraints give it, with scan_en held.
+set ::clock_tree_built 1
+read_corners
+read_db $build_dir/7_route.odb
+read_sdc $flow_dir/lmh_func.sdc
+set_parasitics
 
 # FILL
 # Plain fill only: the kit's decap cells break Metal1 spacing against routed wires.
@@ -28,14 +34,14 @@ report_tns -digits 3 > $timing_report
 report_wns -digits 3 >> $timing_report
 report_worst_slack -max -digits 3 >> $timing_report
 report_worst_slack -min -digits 3 >> $timing_report
+report_design_area >> $timing_report
 foreach corner {slow fast} {
-  puts $corner
-  report_worst_slack -max -corner $corner -digits 3
-  report_worst_slack -min -corner $corner -digits 3
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 3 >> $timing_report
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 3 >> $timing_report
 }
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $timing_report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing_report
-report_design_area >> $timing_report
 report_tns -digits 3
 report_wns -digits 3
+report_worst_slack -min -digits 3
 report_design_area

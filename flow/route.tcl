@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source $flow_dir/clock_lead.tcl
 load_checkpoint 6_cts.odb 1
 
 proc report_stage {name} {
@@ -15,12 +16,16 @@ proc report_stage {name} {
 }
 
 # GLOBAL ROUTE
-# Metal2 is held back hardest, since the pin access crowds it and the detailed router slows most there.
+# Metal2 is held back hardest, since the pin access crowds it and the detailed router slows most there. The
+# coordinate tables' pins face each other across a 40 um channel, which also carries the lookup logic and the
+# event data eastward, so the layers above keep enough capacity for that channel (at 0.5 on Metal3 and 0.15 on
+# Metal4 and Metal5 it overflowed there by 12).
 set_routing_layers -signal $routing_layers -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
 # A route left with overflow is saved for the congestion map and stops the flow.
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_congestion.rpt -verbose} message]} {
   save_checkpoint 7_global_route-failed.odb
@@ -30,8 +35,12 @@ estimate_parasitics -global_routing
 report_stage 7_global_route_timing
 
 # REPAIR
-# Only what global routing broke is repaired here, on incremental routes.
+# The SRAM clock lead is set again on routed clock wires, then what global routing broke is repaired, on
+# incremental routes.
 global_route -start_incremental
+# The legalizer must be set up before insert_buffer places a cell, or insert_buffer crashes.
+detailed_placement -max_displacement {500 500}
+tune_sram_lead {estimate_parasitics -global_routing}
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
@@ -59,10 +68,18 @@ if {$worst_setup < $setup_floor} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc $report_dir/7_route_drc.rpt -save_guide_updates -verbose 1
+
+# Long nets can still break the cumulative antenna ratio on the routed wires, which global routing only
+# estimated. Diodes go in beside their gates and the touched nets are routed again.
+for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/7_route_antenna.txt]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  global_connect
+  detailed_route -output_drc $report_dir/7_route_drc.rpt -save_guide_updates -verbose 1
+}
 set violations [detailed_route_num_drvs]
-check_antennas -report_file $report_dir/7_route_antenna.txt
+set antenna_nets [check_antennas -report_file $report_dir/7_route_antenna.txt]
+puts "ROUTE $antenna_nets nets over the antenna ratio"
 puts "ROUTE $violations router violations"
 
 save_checkpoint 7_route.odb

@@ -18,8 +18,8 @@ endef
 define lmh_stamp
 $(LMH_BUILD)/stamps/$(1).sha256: $(2) lmh-always
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: lmh-always
@@ -31,8 +31,8 @@ $(eval $(call lmh_stamp,scan,$(LMH_BUILD)/2_floorplan.odb flow/scan_replace.tcl 
 $(eval $(call lmh_stamp,pdn,$(LMH_BUILD)/3_scan.odb flow/pdn.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,place,$(LMH_BUILD)/4_pdn.odb flow/place.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,stitch,$(LMH_BUILD)/5_place.odb flow/scan_stitch.tcl $(LMH_COMMON)))
-$(eval $(call lmh_stamp,cts,$(LMH_BUILD)/5_1_stitch.odb flow/cts.tcl $(LMH_COMMON)))
-$(eval $(call lmh_stamp,route,$(LMH_BUILD)/6_cts.odb flow/route.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,cts,$(LMH_BUILD)/5_1_stitch.odb flow/cts.tcl flow/clock_lead.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,route,$(LMH_BUILD)/6_cts.odb flow/route.tcl flow/clock_lead.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,final,$(LMH_BUILD)/7_route.odb flow/final.tcl flow/stream_gds.py $(LMH_COMMON)))
 
 # STAGES

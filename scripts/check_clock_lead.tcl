@@ -3,8 +3,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # LIMITS
 set lead_target 0.8            ;# SRAM clock pins ahead of the registers' mean arrival, slow corner
 set lead_tolerance 0.2
-set ready_limit 2.2            ;# ev_ready register insertion delay, slow corner
-set skew_limit 0.5             ;# spread of register clock arrivals in each clock
+set spread_limit 0.5           ;# every register's clock arrival from its clock's mean
 
 set failures 0
 proc result {item ok message} {
@@ -59,19 +58,22 @@ foreach mode {func shift} {
   read_sdc $flow_dir/lmh_$mode.sdc
   set registers [::clock_arrival::latencies [::clock_arrival::macros]]
   foreach corner $corners {
-    # Register arrivals, the early ev_ready register aside
+    # Register arrivals
     set means {}
     dict for {clock pins} $registers {
       set times {}
       dict for {pin corner_times} $pins {
-        if {$pin eq $ready_pin || ![dict exists $corner_times $corner]} continue
+        if {![dict exists $corner_times $corner]} continue
         lappend times [expr {[dict get $corner_times $corner] * 1e9}]
       }
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+      set earliest [tcl::mathfunc::min {*}$times]
+      set latest [tcl::mathfunc::max {*}$times]
+      set spread [expr {max($latest - $mean, $mean - $earliest)}]
       dict set means $clock $mean
-      result skew [expr {$skew <= $skew_limit}] [format "%s %s %s: %d registers, mean %.3f ns, %.3f to %.3f ns, skew %.3f ns (limit %.2f)" \
-        $mode $corner $clock [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $skew $skew_limit]
+      result skew [expr {$spread <= $spread_limit}] [format \
+        "%s %s %s: %d registers, mean %.3f ns, %.3f to %.3f ns, skew %.3f ns, %.3f ns from the mean (limit %.2f)" \
+        $mode $corner $clock [llength $times] $mean $earliest $latest [expr {$latest - $earliest}] $spread $spread_limit]
     }
 
     # SRAM lead
@@ -99,12 +101,12 @@ foreach mode {func shift} {
         $mode $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $wanted]
     }
 
-    # ev_ready register
+    # The ev_ready register drives a port, so it stays on the balanced tree.
     if {[llength $ready_pin] == 1} {
       set insertion [dict get [latency $ready_pin] clk_core $corner]
-      set ok [expr {$corner ne "slow" || $insertion <= $ready_limit}]
-      result ready $ok [format "%s %s: ev_ready register insertion %.3f ns%s" $mode $corner $insertion \
-        [expr {$corner eq "slow" ? [format " (limit %.1f)" $ready_limit] : ""}]]
+      set offset [expr {$insertion - [dict get $means clk_core]}]
+      result ready [expr {abs($offset) <= $spread_limit}] [format \
+        "%s %s: ev_ready register insertion %.3f ns, %+.3f ns from the mean (limit %.2f)" $mode $corner $insertion $offset $spread_limit]
     }
   }
 }

@@ -7,8 +7,8 @@ variant = "base"
 
 [files]
 synth = "build/lmh/1_synth.v"
-odb = "build/lmh/6_final.odb"
-gds = "build/lmh/6_final.gds"
+odb = "build/lmh/8_final.odb"
+gds = "build/lmh/8_final.gds"
 
 [[mode]]
 name = "func"

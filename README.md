@@ -9,10 +9,11 @@ eight 1024x32 two-port SRAM banks. Delayed events subtract. A readout over
 a 32-bit stream clears each bin as it is read. Registers are reached over
 APB on `pclk`.
 
-![placed layout](runs/lmh_place.png)
+![routed layout](runs/layout.png)
 
-The picture is the placement density of commit 85a69b0, written by
-`make layout-png` (`scripts/layout_png.py`).
+The picture is the cell density of the routed database of 09:51 (the
+routed figures below), written by `make layout-png`
+(`scripts/layout_png.py`).
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review is in `doc/design_review.rst`.
