@@ -13,6 +13,12 @@ foreach lib $slow_libs {
 read_slang --ignore-assertions --keep-hierarchy --top $top {*}$::env(LMH_RTL_FILES)
 hierarchy -check -top $top
 
+# Register arrays keep their words, so that every flop is named after its RTL register. Widened
+# words (eight 18-bit corner amounts as four of 36 bits) would pair the wrong registers in the
+# comparison with the RTL.
+yosys proc
+yosys memory -nowiden
+
 # Each unit instantiated by the top keeps its own module until the size report is written.
 foreach unit [tee -q -s result.string select -list-mod $top/c:* %M] {
   if {![rtlil::has_attr -mod $unit blackbox]} {
@@ -23,7 +29,7 @@ foreach unit [tee -q -s result.string select -list-mod $top/c:* %M] {
 # COARSE
 # Booth recoding takes the 18 transform products from 11,170 to 9,244 cells a lane.
 synth -top $top -flatten -booth -run :fine -extra-map +/choices/kogge-stone.v
-opt -purge
+opt
 
 # FINE
 synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
