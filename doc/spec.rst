@@ -812,3 +812,14 @@ to the chip and is not drawn.
 Utilization is the standard-cell area without fill, decap and taps plus the
 macro area, over the core area of the routed design. The die is a 3:2
 rectangle at 53% utilization, fixed at RTL freeze.
+
+The outline follows from the first routed database (cell area 899,775 um2,
+macro area 2,272,778 um2, 3,172,553 um2 in all). 53% needs a core of
+5,985,950 um2. With the core 10.08 um inside the die on the west, east and
+south sides and the die exactly 3:2, the core is 3001.44 um wide (6253
+sites) and 1992.06 um high (527 rows), and the die 3021.60 x 2014.40 um,
+which gives 53.06%; the north margin takes the row rounding (12.26 um). The bank
+rows take 2821.96 um (four banks, the 60 um corridor and two 10 um gaps),
+so 89.7 um remain at each row end, more than the planned 20 to 80 um in all
+because the design is larger than planned. The trial outline of that
+database was 3044.64 x 2029.76 um (52.26%).
