@@ -14,6 +14,7 @@ all: place
 include mk/flow.mk
 include mk/model.mk
 include mk/verify.mk
+include mk/eco.mk
 
 # FUNCTION
 check-function:
