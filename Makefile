@@ -27,8 +27,15 @@ check-early: build/lmh/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/lmh/5_place.odb
 
 # SIGN-OFF
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# Every level from a clean checkout to GDS, the sign-off command, then the project's own scripts.
+# All of them run, and the target fails if any of them fails.
+OWN_CHECKS := four-state scan-shift check-clock-lead check-layout check-loop
+
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 signoff-record:
 	$(SIGNOFF) run $(CONFIG) --record
