@@ -51,3 +51,42 @@ What failed, and why:
 The first trial, on the database of 07:54, had also failed to read the
 netlist because a clock buffer and a net shared the name
 ``clk_core_ready``; the tree script now names its nets apart.
+
+Second route (09:51)
+--------------------
+
+The flow then kept ``ev_ready`` on the balanced tree, named the SRAM branch
+nets apart from their buffers (the SPEF had left them unannotated), and
+repaired antennas after detailed routing (one round). ``signoff run`` with
+every group but the decks on that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 08:35
+     - 09:51
+   * - setup, slow, func
+     - +0.663 ns
+     - +0.454 ns
+   * - hold, fast
+     - -0.036 ns (3 endpoints)
+     - -0.013 ns (1 endpoint)
+   * - clocks
+     - fail (port skew 1.56 ns)
+     - pass (port skew 0.30 ns, slew 148 ps)
+   * - gatesim, power, ir
+     - fail (scan_out)
+     - pass (157.7 mW, 0.064% drop)
+   * - electrical
+     - 14 items fail
+     - 14 items fail (15 outputs over 300 fF, clock-gate roots with 16 loads)
+   * - rtl
+     - fail (pairing)
+     - fail (pairing, fixed in synthesis after this run)
+
+The repair of the electrical misses on the routed database is drafted as
+an ECO stage (``flow/eco_fix.tcl``). On a copy of the 08:35 database its
+edits took effect (fanout 16 to 8 + 8, hold +0.05 ns before routing), but
+the detailed route of the edited database grew to 464,379 violations
+against 357 for the unedited one, and was stopped. The cause is open.

@@ -68,5 +68,25 @@ Runs
      -
      - 51%
 
+   * - first route
+     - 98b16a4 RTL
+     - GDS, trial sign-off
+     - +0.663 (sign-off, slow)
+     - 0.000
+     - -0.036 (fast, input port)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 61,448 cells, 52.26%
+   * - second route
+     - c556f78 flow
+     - GDS, trial sign-off without decks
+     - +0.454 (sign-off, slow)
+     - 0.000
+     - -0.013 (fast, input port)
+     - 0
+     - not run
+     - 61,422 cells, 899,491 um2, 52.26%
+
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
-``placement.rst`` (the placed timing misses and their fixes).
+``placement.rst`` (the placed timing misses and their fixes),
+``first_route.rst`` (routing and the trial sign-off runs).
