@@ -50,7 +50,7 @@ The architecture was reviewed in two rounds, by working concrete cases through i
    * - The clock lead was planned for ten SRAM clock pins, but there are eighteen (A_CLK and B_CLK on every bank). B_CLK at register latency needs about 700 hold cells on B_DIN and B_ADDR. The setup of the enables is +0.3 to +1.0 ns, not negative.
      - low
      - All eighteen clock pins lead, and the enable setup is stated.
-     - SRAM clock lead script (not yet run)
+     - make check-clock-lead (lead 0.77 to 0.94 ns at the slow corner)
    * - An asynchronously asserted core reset clears registers that feed the D inputs of the SRAM-driving flops, so those inputs can change inside the SRAM's setup window and corrupt a bin.
      - medium
      - core_rst_n is synchronized for assertion as well as release, and every clk_core register has a synchronous reset.
@@ -66,4 +66,4 @@ The architecture was reviewed in two rounds, by working concrete cases through i
    * - After a clear command the ECO's floor flag stays set and is reported against the next frame, since only the end of a readout clears it.
      - low
      - The ECO clears the flag when a clear command ends as well as when a readout ends.
-     - test=readout (ECO revision)
+     - not built yet: the ECO revision and its tests come later
