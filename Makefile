@@ -3,11 +3,12 @@
 SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/lmh.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all ci check-function check-early signoff signoff-record clean
+.PHONY: all ci check-function check-early signoff clean
 
 all: place
 
@@ -28,17 +29,14 @@ check-early: build/lmh/5_place.odb
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command, then the project's own scripts.
-# All of them run, and the target fails if any of them fails.
+# All of them run, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS := four-state scan-shift check-clock-lead check-layout check-loop
 
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
-
-signoff-record:
-	$(SIGNOFF) run $(CONFIG) --record
 
 clean:
 	rm -rf build/*

@@ -34,6 +34,90 @@ foreach iterm $sram_pins {
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 150 -balance_levels -apply_ndr none
+
+# CLOCK FANOUT
+# The tree builder leaves the root buffer of a small gated net driving every cluster buffer (16 on the lor and
+# CORDIC stage gates of the first routed database). Such a net is cut into parts of at most 8 loads along its
+# longer side, and each part but the first gets a twin of the driver on the driver's own input net, so that
+# every sink keeps the depth of the rest of the tree.
+proc clock_load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc split_clock_net {net} {
+  global db block
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clock net [$net getName] over the fanout limit has no driving cell"
+  }
+  set buffer [$driver getInst]
+  if {[$buffer findITerm A] eq "NULL"} {
+    error "clock net [$net getName] over the fanout limit is driven by [[$buffer getMaster] getName], not a buffer"
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    lappend sinks [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set parts [expr {int(ceil([llength $sinks] / 8.0))}]
+  if {[clock_load_count $input_net] + $parts - 1 > 8} {
+    error "clock net [$net getName]: the input net [$input_net getName] of its driver has no room for [expr {$parts - 1}] twins"
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set moved [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach sink $moved {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set name "[$buffer getName]_part$part"
+    set part_net [odb::dbNet_create $block "${name}_net"]
+    $part_net setSigType CLOCK
+    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm X] connect $part_net
+    foreach sink $moved {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+  }
+  puts "CTS fanout: [$net getName] had [llength $sinks] loads, now $parts nets of at most $size"
+}
+set over_limit {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [clock_load_count $net] <= 8} continue
+  set clock_net [expr {[$net getSigType] eq "CLOCK"}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set clock_net 1
+    }
+  }
+  if {$clock_net} {
+    lappend over_limit $net
+  }
+}
+foreach net $over_limit {
+  split_clock_net $net
+}
+detailed_placement -max_displacement {500 500}
 estimate_parasitics -placement
 repair_clock_nets
 
@@ -126,7 +210,8 @@ report_worst_slack -min -digits 3 >> $timing_report
 report_checks -path_delay max -group_path_count 1 -format end -digits 3 >> $timing_report
 report_checks -path_delay min -group_path_count 1 -format end -digits 3 >> $timing_report
 
-repair_design
+# Routed wires come out longer than the placement estimate, so slew and capacitance are repaired with margins.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {500 500}

@@ -39,6 +39,7 @@ foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 3 >> $timing_report
   report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 3 >> $timing_report
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $timing_report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing_report
 report_tns -digits 3

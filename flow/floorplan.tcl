@@ -37,10 +37,15 @@ foreach inst [$block getInsts] {
 set row_width [expr {4 * $bank_width + 2 * $bank_gap + $corridor}]
 
 # The die is exactly 3:2. Rows start on a multiple of their height, and the north margin takes the rounding.
+# The frozen outline is used as it stands; the estimate from the synthesized area is only printed beside it.
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
 set core_width [expr {($core_margin + sqrt($core_margin ** 2 + 4 * $die_aspect * $core_area)) / 2}]
 set core_width [expr {max($core_width, $row_width + 2 * $row_end_min)}]
-set sites [expr {int(ceil($core_width / 0.48))}]
+puts [format "OUTLINE estimate from synthesis: core %.2f um wide (%d sites)" $core_width [expr {int(ceil($core_width / 0.48))}]]
+set sites $frozen_core_sites
+if {$sites * 0.48 < $row_width + 2 * $row_end_min} {
+  error "the frozen core ([expr {$sites * 0.48}] um) is narrower than the bank rows and their ends"
+}
 set core_width [expr {$sites * 0.48}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$die_width / $die_aspect}]

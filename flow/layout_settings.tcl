@@ -2,6 +2,9 @@
 set target_utilization 0.53
 set die_aspect 1.5
 set cell_growth 1.35          ;# scan, clock tree and repair on top of the synthesized area
+# The outline frozen at RTL freeze from the routed cell area (specification, Floorplan): 6253 sites give a
+# core 3001.44 um wide, and the 3:2 die around it 3021.60 x 2014.40 um.
+set frozen_core_sites 6253
 set core_margin 10.08         ;# die edge to core, a multiple of the 0.48 um site
 set row_end_min 10.0          ;# least core space west and east of a bank row
 set bank_gap 10.0

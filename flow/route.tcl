@@ -41,7 +41,9 @@ global_route -start_incremental
 # The legalizer must be set up before insert_buffer places a cell, or insert_buffer crashes.
 detailed_placement -max_displacement {500 500}
 tune_sram_lead {estimate_parasitics -global_routing}
-repair_design
+# Extraction of the routed wires reads up to a fifth more capacitance than the global-route estimate on long
+# nets (362.8 fF against the 300 fF limit on the first routed database), so slew and capacitance keep margins.
+repair_design -slew_margin 20 -cap_margin 25
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {500 500}
