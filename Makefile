@@ -30,7 +30,7 @@ check-early: build/lmh/5_place.odb
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command, then the project's own scripts.
 # All of them run, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS := four-state scan-shift check-clock-lead check-layout check-loop
+OWN_CHECKS := four-state scan-shift check-clock-lead check-layout check-loop check-feed-points
 
 signoff: final
 	status=0; \

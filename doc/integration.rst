@@ -67,6 +67,10 @@ Power
 
 The block's supply pins are TopMetal1 straps, 4 um wide at a 75.6 um
 pitch, running north to south over the whole die. The chip's TopMetal2
-straps cross them and feed the block at each crossing. The drop limit of
-3% per rail applies to the block alone; the chip's own grid drop comes on
-top.
+straps cross them and feed the block at each crossing. The chip's
+TopMetal2 straps run east to west, one VDD and one VSS strap in every
+100.8 um, the first VDD strap 50.4 um and the first VSS strap 100.8 um above
+the block's south edge. The block's static drop is judged with a feed point
+at each crossing of a strap of the same net (``signoff/lmh.feed.toml``,
+written by ``make feed-points``). The drop limit of 3% per rail applies to
+the block alone; the chip's own grid drop comes on top.

@@ -823,3 +823,7 @@ rows take 2821.96 um (four banks, the 60 um corridor and two 10 um gaps),
 so 89.7 um remain at each row end, more than the planned 20 to 80 um in all
 because the design is larger than planned. The trial outline of that
 database was 3044.64 x 2029.76 um (52.26%).
+
+The floorplan stage takes this outline as it stands (6253 sites, 527 rows)
+and only prints the estimate from the synthesized area beside it; it
+stops if the core is narrower than the bank rows and their ends.

@@ -90,7 +90,7 @@ route: $(LMH_BUILD)/7_route.odb
 final: $(LMH_BUILD)/8_final.odb
 
 # CHECKS
-.PHONY: check-floorplan check-floorplan-case layout-png ci-flow
+.PHONY: check-floorplan check-floorplan-case layout-png ci-flow feed-points check-feed-points check-feed-points-case
 check-floorplan: $(LMH_BUILD)/5_place.odb
 	CHECK_DB=$(LMH_BUILD)/5_place.odb $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
@@ -155,5 +155,23 @@ check-loop-case: $(LMH_BUILD)/8_final.odb
 layout-png: $(LMH_BUILD)/8_final.odb
 	@mkdir -p runs
 	python3 scripts/layout_png.py $(LMH_BUILD)/8_final.odb runs/layout.png
+
+# FEED POINTS
+# The static drop is judged with the chip's feed points on the block's straps (integration notes, Power).
+# feed-points writes the committed list from the grid; check-feed-points fails when the grid has moved.
+feed-points: $(LMH_BUILD)/4_pdn.odb
+	FEED_DB=$(LMH_BUILD)/4_pdn.odb FEED_OUT=signoff/lmh.feed.toml $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/feed_points.log scripts/feed_points.tcl
+
+check-feed-points: $(LMH_BUILD)/4_pdn.odb
+	FEED_DB=$(LMH_BUILD)/4_pdn.odb FEED_OUT=$(LMH_BUILD)/lmh.feed.toml $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_feed_points.log scripts/feed_points.tcl
+	cmp $(LMH_BUILD)/lmh.feed.toml signoff/lmh.feed.toml || { echo "signoff/lmh.feed.toml is not the grid's: run make feed-points"; exit 1; }
+
+# The case compares the grid's list with a copy in which one point has moved, and the comparison must fail.
+check-feed-points-case: $(LMH_BUILD)/4_pdn.odb
+	@mkdir -p $(LMH_BUILD)/cases
+	FEED_DB=$(LMH_BUILD)/4_pdn.odb FEED_OUT=$(LMH_BUILD)/lmh.feed.toml $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_feed_points.log scripts/feed_points.tcl
+	sed -f tests/cases/feed_point_moved.sed $(LMH_BUILD)/lmh.feed.toml > $(LMH_BUILD)/cases/lmh.feed.toml
+	if cmp $(LMH_BUILD)/lmh.feed.toml $(LMH_BUILD)/cases/lmh.feed.toml; then echo "CASE check-feed-points: a moved point was not seen"; exit 1; \
+	else echo "CASE check-feed-points: the moved point fails the comparison, as it must"; fi
 
 ci-flow: place check-floorplan check-floorplan-case

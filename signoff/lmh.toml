@@ -1,4 +1,4 @@
-include = "signoff/lmh.limits.toml"
+include = ["signoff/lmh.limits.toml", "signoff/lmh.feed.toml"]
 name = "lmh-$variant"
 design = "design.json"
 
