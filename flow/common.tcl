@@ -76,3 +76,20 @@ proc save_checkpoint {name} {
   write_db $::build_dir/$name.tmp
   file rename -force $::build_dir/$name.tmp $::build_dir/$name
 }
+
+# Detailed route, then diodes where long nets still break the cumulative antenna ratio on the routed wires
+# (global routing only estimated it), and the touched nets routed again. Returns the router's violations.
+proc route_with_antennas {name} {
+  set drc_report $::report_dir/${name}_drc.rpt
+  set antenna_report $::report_dir/${name}_antenna.txt
+  detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+  for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 3
+    global_connect
+    detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+  }
+  set violations [detailed_route_num_drvs]
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  puts "ROUTE $name: $antenna_nets nets over the antenna ratio, $violations router violations"
+  return $violations
+}

@@ -70,19 +70,7 @@ if {$worst_setup < $setup_floor} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/7_route_drc.rpt -save_guide_updates -verbose 1
-
-# Long nets can still break the cumulative antenna ratio on the routed wires, which global routing only
-# estimated. Diodes go in beside their gates and the touched nets are routed again.
-for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/7_route_antenna.txt]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 3
-  global_connect
-  detailed_route -output_drc $report_dir/7_route_drc.rpt -save_guide_updates -verbose 1
-}
-set violations [detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $report_dir/7_route_antenna.txt]
-puts "ROUTE $antenna_nets nets over the antenna ratio"
-puts "ROUTE $violations router violations"
+set violations [route_with_antennas 7_route]
 
 save_checkpoint 7_route.odb
 if {$violations > 0} {

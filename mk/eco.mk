@@ -16,14 +16,11 @@ $(LMH_BUILD)/stamps/eco.sha256: $(LMH_ECO_INPUTS) lmh-eco-always
 lmh-eco-always:
 
 # ECO STAGE
-# The ECO edits and routes globally in one session and finishes the routes in a second, then streams the GDS
-# from its DEF as the final stage does. The base parasitics are read again after the clock edits, so the
-# SPEF reader's warnings on edited nets are left out of the search for constraints that match nothing.
+# One session edits, routes and extracts, then the GDS is streamed from its DEF as the final stage does.
 $(LMH_BUILD)/9_eco.odb: $(LMH_BUILD)/stamps/eco.sha256
 	@mkdir -p $(LMH_BUILD)/logs
-	LMH_ECO_PHASE=edit $(LMH_ECO_OPENROAD) -log $(LMH_BUILD)/logs/9_eco_edit.log flow/eco_fix.tcl
-	LMH_ECO_PHASE=route $(LMH_ECO_OPENROAD) -log $(LMH_BUILD)/logs/9_eco.log flow/eco_fix.tcl || { rm -f $@; exit 1; }
-	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LMH_BUILD)/logs/9_eco_edit.log $(LMH_BUILD)/logs/9_eco.log \
+	$(LMH_ECO_OPENROAD) -log $(LMH_BUILD)/logs/9_eco.log flow/eco_fix.tcl || { rm -f $@; exit 1; }
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LMH_BUILD)/logs/9_eco.log \
 	  | grep -v -E 'STA-16[0-9]{2}.*\.spef'; then \
 	  echo "$(LMH_BUILD)/logs: a constraint matches nothing"; rm -f $@; exit 1; fi
 	klayout -b -r flow/stream_gds.py -rd def_file=$(LMH_BUILD)/9_eco.def -rd gds_file=$(LMH_BUILD)/9_eco.gds \
