@@ -95,6 +95,38 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design
+
+# SRAM OUTPUT BUFFERS
+# An SRAM output allows 64 fF. The repair above buffers a long read-data wire next to its far load, and on the
+# first clean route two such first segments extracted at 68.4 and 66.8 fF (250 to 260 um long), where the
+# placement estimate had them under the margin. Each SRAM output therefore drives one buffer just outside the
+# macro's halo, on a net that no later repair may lengthen, and that buffer drives the wire.
+set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set sram_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    lassign [$iterm getAvgXY] - x y
+    set below [ord::microns_to_dbu [expr {$macro_halo + 3.78 + 0.5}]]
+    set above [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $below : [$box yMax] + $above}]
+    set name "sram_out_[incr sram_buffers]"
+    set buffer [odb::dbInst_create [ord::get_db_block] $sram_buffer_master $name]
+    set pin_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_nets ${name}_net]
+  }
+}
+puts "SRAM OUTPUTS $sram_buffers buffered at the macro edge"
 global_connect
 
 # DETAILED PLACEMENT
