@@ -32,7 +32,19 @@ synth -top $top -flatten -booth -run :fine -extra-map +/choices/kogge-stone.v
 opt
 
 # FINE
-synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
+# Synthesis's fine step, written out so that its optimizations keep don't-care bits: a register without a
+# reset whose input is constant (low CORDIC angle bits, since every stage adds a constant step) then stays a
+# register. Folded into constants, those registers made the final netlist differ from the RTL from a random
+# start state (62 registers on the first whole run). It costs 34 registers and 752 cells.
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+hierarchy -check
+check
 
 # MAP
 set dont_use_args {}

@@ -30,10 +30,6 @@ ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
 reason = "scan chains are replaced and stitched by the flow after synthesis"
 
-[[retimed]]
-registers = ["u_cordic.gen_stage*.u_stage.out_phi*"]
-reason = "each CORDIC stage adds a constant step to the angle, so many angle bits equal each other or a direction bit, and synthesis merges those registers; the angle registers that remain are unpaired by name and rest on the random runs"
-
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
