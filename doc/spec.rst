@@ -784,7 +784,9 @@ cell, so each signed 12x12 product costs about 950 cells. One CORDIC
 iteration costs about 610 cells, so every added iteration moves the count
 further from the estimate, and ``CORDIC_ITERATIONS`` is 10. The planned
 size is corrected to about 55,000 cells from these figures; the design is
-neither padded nor cut.
+neither padded nor cut. Registering the chosen coefficient set brought the
+count to 55,621, and keeping registers whose input is constant (so that the
+final netlist pairs every RTL register) to 56,373.
 
 Floorplan
 ---------

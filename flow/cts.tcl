@@ -117,6 +117,87 @@ foreach net [$block getNets] {
 foreach net $over_limit {
   split_clock_net $net
 }
+
+# FAR SINKS
+# A small gated net can leave a leaf buffer reaching registers far apart: on the second whole run one ingest
+# leaf spanned 810 um, and its far register's clock pin had 154 ps of slew at the typical corner (limit
+# 150 ps). Sinks over 250 um from their leaf buffer are grouped within 100 um of each other, and each group
+# gets a twin of the leaf buffer on the same input net beside it, at the same depth as the rest of the tree.
+proc twin_far_sinks {net} {
+  global db block
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    return
+  }
+  set buffer [$driver getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  lassign [$driver getAvgXY] - dx dy
+  set far_limit [ord::microns_to_dbu 250]
+  set group_reach [ord::microns_to_dbu 100]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $far_limit} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  set part 0
+  while {[llength $far] > 0} {
+    set far [lsort -integer -decreasing -index 3 $far]
+    lassign [lindex $far 0] - fx fy
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink - x y
+      if {abs($x - $fx) + abs($y - $fy) <= $group_reach} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    if {[clock_load_count $input_net] >= 8} {
+      puts "CTS far sinks: [$net getName] keeps [llength $group] far sinks, its input net [$input_net getName] is full"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach sink $group {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set name "[$buffer getName]_far[incr part]"
+    set part_net [odb::dbNet_create $block "${name}_net"]
+    $part_net setSigType CLOCK
+    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm X] connect $part_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    $twin setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $twin setPlacementStatus PLACED
+    puts "CTS far sinks: [$net getName] gives [llength $group] sinks to $name"
+  }
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend leaf_nets $net
+      break
+    }
+  }
+}
+puts "CTS far sinks: [llength $leaf_nets] register leaf nets searched"
+foreach net $leaf_nets {
+  twin_far_sinks $net
+}
 detailed_placement -max_displacement {500 500}
 estimate_parasitics -placement
 repair_clock_nets

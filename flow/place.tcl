@@ -96,37 +96,54 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 
-# SRAM OUTPUT BUFFERS
-# An SRAM output allows 64 fF. The repair above buffers a long read-data wire next to its far load, and on the
-# first clean route two such first segments extracted at 68.4 and 66.8 fF (250 to 260 um long), where the
-# placement estimate had them under the margin. Each SRAM output therefore drives one buffer just outside the
-# macro's halo, on a net that no later repair may lengthen, and that buffer drives the wire.
-set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set sram_buffers 0
+# SRAM PIN BUFFERS
+# An SRAM output allows 64 fF and an input 0.595 ns of slew at the slow corner, far below a cell's limits. The
+# repair above buffers a long wire next to its far end, and the routed wires came out longer than the placement
+# estimate: two read-data outputs extracted at 68.4 and 66.8 fF (250 to 260 um to the buffer; first whole run),
+# and a table data input at 0.659 ns (second whole run). Each SRAM signal pin therefore gets a buffer of its
+# own just outside the macro's halo, on a net that no later repair may lengthen: an output drives it, an input
+# is driven by it. Tied pins and the clock pins are left alone.
+set sram_pin_masters [dict create output sg13g2_buf_4 input sg13g2_buf_2]
+set sram_buffers [dict create output 0 input 0]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {[$iterm isOutputSignal]} {
+      set direction output
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    } elseif {[$iterm isInputSignal]} {
+      set direction input
+      if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    } else {
+      continue
+    }
     lassign [$iterm getAvgXY] - x y
     set below [ord::microns_to_dbu [expr {$macro_halo + 3.78 + 0.5}]]
     set above [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
     set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $below : [$box yMax] + $above}]
-    set name "sram_out_[incr sram_buffers]"
-    set buffer [odb::dbInst_create [ord::get_db_block] $sram_buffer_master $name]
+    set name "sram_${direction}_[dict incr sram_buffers $direction]"
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [dict get $sram_pin_masters $direction]] $name]
     set pin_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $iterm disconnect
     $iterm connect $pin_net
-    [$buffer findITerm A] connect $pin_net
-    [$buffer findITerm X] connect $net
+    if {$direction eq "output"} {
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_nets ${name}_net]
   }
 }
-puts "SRAM OUTPUTS $sram_buffers buffered at the macro edge"
+puts "SRAM PINS [dict get $sram_buffers output] outputs and [dict get $sram_buffers input] inputs buffered at the macro edge"
 global_connect
 
 # DETAILED PLACEMENT

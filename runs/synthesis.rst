@@ -63,3 +63,17 @@ of 512, so an event can never sit exactly at an angular bin centre. The
 single weight of 1.0 therefore occurs only at the radial and axial centre
 with an angular fraction of 1/256 or more; the bench uses the nearest case
 (weights 0xFF00 and 0x100).
+
+Registers with a constant input
+-------------------------------
+
+On the first whole sign-off run (commit ab767c8) the rtl check found 62
+CORDIC angle registers differing from the RTL, and 9 RTL registers with no
+partner. Every CORDIC stage adds a constant step to the angle, so some low
+angle bits have a constant input. They have no reset, so synthesis's fine
+step folded them into constants (``Setting constant ... on $dff`` in the
+synthesis log). From a random start state the folded register and the
+RTL's differ until their first clock, and the stages after them differ
+with them. The fine step is now written out with ``-keepdc`` on every
+``opt`` (commit 3f9b146): the 34 registers stay, and the count goes from
+55,621 to 56,373 cells (``make synth``, same commit).

@@ -1,0 +1,64 @@
+Whole sign-off runs
+===================
+
+Each run is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh
+clone of the named commit with an empty build folder and an empty HOME: the
+flow from synthesis to GDS, ``signoff run signoff/lmh.toml`` (every check,
+both modes, three corners) and the project's own scripts.
+
+First whole run (commit ab767c8)
+--------------------------------
+
+The first run with the frozen 53% outline, the clock nets split to 8 loads
+after the tree, the repair margins for slew and capacitance at global
+route, and the flow's extra 0.1 ns of pclk hold margin. It took 6,155 s
+(flow about 40 minutes, sign-off 88 minutes, of which DRC 58).
+
+Verdict: ``SIGNOFF FAIL``, 26 checks passed; failed: slack (only because
+the pending row for the old hold miss had nothing left to cover); open:
+rtl, electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, slow, func
+     - +0.878 ns (``ev_data[27]`` into ``u_ingest.event_data[27]_reg``)
+   * - hold, fast, func and shift
+     - +0.010 ns (bank 1, ``add_value[29]_reg`` to the scan input of
+       ``forward_one[30]_reg``)
+   * - clocks
+     - pass: skew 0.565 ns, port skew 0.314 ns, clock slew 132 ps (typ)
+   * - electrical
+     - 2 SRAM read-data outputs over 64 fF at the slow corner: bank 4
+       ``A_DOUT[6]`` 68.43 fF, table B ``A_DOUT[7]`` 66.77 fF; no output
+       over 300 fF, no fanout over 8
+   * - rtl
+     - 62 of 5532 registers differ, all CORDIC angle registers, 9 RTL
+       registers unpaired (registers with a constant input folded by
+       synthesis, ``synthesis.rst``)
+   * - power
+     - 158.6 mW on the workload (81.3 mW in the SRAMs, 24.4 mW clock)
+   * - IR drop
+     - 0.089% (VSS), fed over every TopMetal1 strap
+   * - DRC, LVS, antennas, routing
+     - pass: 0 deck markers (862 rules), LVS 268,463 instances and 62,380
+       nets compared, 0 router markers
+   * - area
+     - die 3021.60 x 2014.40 um, cell area 907,376 um2
+   * - own scripts
+     - four-state, scan shift (8 chains, 5,495 flops), clock lead (0.757
+       to 0.937 ns at slow), layout and bank loop: pass
+
+Fixes taken into the next run: every SRAM output drives a buffer at the
+macro edge (the two read-data wires were 250 to 260 um long to a buffer
+near their load); synthesis keeps registers whose input is constant; the
+pending list is empty.
+
+The ECO stage (``flow/eco_fix.tcl``), now one session, was tried on a copy
+of this run's database: its edits took 111 new or resized cells and 109
+nets, but the detailed router again assigned tracks for all 412,199 guides
+and reached 469,907 violations in its first iteration (Metal2 minimum area
+and spacing), so it was stopped. The router treats the loaded wiring as
+not its own; the cause is still open.
