@@ -126,7 +126,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set below [ord::microns_to_dbu [expr {$macro_halo + 3.78 + 0.5}]]
     set above [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
     set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $below : [$box yMax] + $above}]
-    set name "sram_${direction}_[dict incr sram_buffers $direction]"
+    dict incr sram_buffers $direction
+    set name "sram_${direction}_[dict get $sram_buffers $direction]"
     set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [dict get $sram_pin_masters $direction]] $name]
     set pin_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $iterm disconnect
