@@ -62,3 +62,46 @@ nets, but the detailed router again assigned tracks for all 412,199 guides
 and reached 469,907 violations in its first iteration (Metal2 minimum area
 and spacing), so it was stopped. The router treats the loaded wiring as
 not its own; the cause is still open.
+
+Second whole run (commit 3f9b146)
+---------------------------------
+
+SRAM outputs buffered at the macro edge, synthesis keeping registers with a
+constant input, feed points for the static drop. DRC took 52 minutes of
+the sign-off run.
+
+Verdict: ``SIGNOFF FAIL``, 27 checks passed; failed: clocks and
+electrical, one pin each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, slow, func
+     - +0.823 ns (``u_lookup.word_b[2]_reg`` into the transform products)
+   * - hold, all corners and modes
+     - +0.042 ns
+   * - clocks
+     - fail: clock slew 154.4 ps at ``u_ingest.event_data[2]_reg/CLK``
+       (limit 150 ps, typical corner), the only pin over; skew 0.594 ns,
+       port skew 0.316 ns. Its leaf net spanned 810 um: the register sits
+       602 um west of its leaf buffer.
+   * - electrical
+     - fail: table A ``A_DIN[17]`` slew 0.659 ns against 0.595 ns (slow);
+       the SRAM outputs all within 64 fF
+   * - rtl
+     - pass: every register paired and proved or run
+   * - power
+     - 159.5 mW (81.1 mW in the SRAMs, 24.2 mW clock)
+   * - IR drop
+     - 0.063% at the chip's feed points (768 VSS, 784 VDD)
+   * - DRC, LVS, antennas, routing
+     - pass
+   * - cells
+     - 56,363 synthesized; cell area 918,800 um2
+
+Fixes taken into the next run: every SRAM signal input is driven by its own
+buffer at the macro edge, and register sinks over 250 um from their leaf
+buffer get a twin leaf buffer on the same input net (60 twins on this
+run's stitched database).
