@@ -74,3 +74,17 @@ the block's south edge. The block's static drop is judged with a feed point
 at each crossing of a strap of the same net (``signoff/lmh.feed.toml``,
 written by ``make feed-points``). The drop limit of 3% per rail applies to
 the block alone; the chip's own grid drop comes on top.
+
+Hand-off views
+--------------
+
+``make views``, after ``make signoff``, writes the block's views into
+``build/lmh/views/``: a Liberty timing model for each corner
+(``lmh_top_slow_1p08V_125C.lib``, ``lmh_top_typ_1p20V_25C.lib``,
+``lmh_top_fast_1p32V_m40C.lib``), each written in a session with only that
+corner loaded and with sign-off's extraction for it; the abstract LEF
+``lmh_top.lef``; the netlist ``lmh_top.v``; the functional constraints
+``lmh_top.sdc``; and the GDS ``lmh_top.gds``. The timing models are written
+from the functional constraints without the ports' driving cells, so that
+no arc counts an assumed driver; the chip's own drivers and loads apply at
+its level.

@@ -86,7 +86,38 @@ Runs
      - 0
      - not run
      - 61,422 cells, 899,491 um2, 52.26%
+   * - first whole run
+     - ab767c8
+     - GDS, whole sign-off from a clean clone
+     - +0.878 (sign-off, slow)
+     - 0.000
+     - +0.010 (fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 907,376 um2, die 3021.60 x 2014.40 um
+   * - second whole run
+     - 3f9b146
+     - GDS, whole sign-off from a clean clone
+     - +0.823 (sign-off, slow)
+     - 0.000
+     - +0.042
+     - 0
+     - 0 (DRC and LVS pass)
+     - 56,363 cells synthesized, 918,800 um2
+   * - third whole run
+     - cd00f85
+     - GDS, whole sign-off from a clean clone
+     - +0.932 (sign-off, slow)
+     - 0.000
+     - +0.039 (fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 926,280 um2, 53.50%
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),
-``first_route.rst`` (routing and the trial sign-off runs).
+``first_route.rst`` (routing and the trial sign-off runs),
+``whole_runs.rst`` (the whole sign-off runs from clean clones), and
+``signoff.csv`` (the figures that the sign-off command's record check
+compares with; written by ``make signoff SIGNOFF_FLAGS=--record``, not by
+hand).

@@ -105,3 +105,57 @@ Fixes taken into the next run: every SRAM signal input is driven by its own
 buffer at the macro edge, and register sinks over 250 um from their leaf
 buffer get a twin leaf buffer on the same input net (60 twins on this
 run's stitched database).
+
+Third whole run (commit cd00f85)
+--------------------------------
+
+Every SRAM signal pin buffered at the macro edge (320 outputs, 536
+inputs), twin leaf buffers for register sinks over 250 um from their leaf.
+An earlier start of this run (commit 3f2b79b) stopped in placement: the
+buffer names took the whole count table, and the flow's check for
+constraints that match nothing stopped it, as it should. The run took
+6,015 s (DRC 45 minutes).
+
+Verdict: ``SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``; own scripts all pass; ``make signoff``
+exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, slow
+     - +0.932 ns func (``u_lookup.word_b[7]_reg`` into the transform
+       products), +2.633 ns shift
+   * - hold, fast
+     - +0.039 ns func and shift (``apb_wdata[18]`` into
+       ``u_apb.wdata[18]_reg``)
+   * - clocks
+     - skew 0.638 ns, port skew 0.231 ns, clock slew 71 ps (typ)
+   * - SRAM clock lead (own script)
+     - 0.652 to 0.938 ns at slow; register skew 0.320 ns from the mean
+   * - bank loop (own script)
+     - +2.18 ns register to register, +1.84 ns to B_DIN, slow
+   * - electrical
+     - pass, no pin over its limit
+   * - rtl
+     - pass: 4,939 of 5,533 registers proved, the rest with no difference
+       in 64 random runs of 20,000 cycles
+   * - power
+     - 160.3 mW (81.1 mW in the SRAMs, 24.8 mW clock, 0.018 mW leakage)
+   * - IR drop
+     - 0.063% (0.757 mV) at the chip's feed points
+   * - DRC, LVS
+     - 0 markers of 862 rules; 270,135 instances, 63,926 nets and 191
+       ports compared
+   * - area
+     - die 3021.60 x 2014.40 um, 63,365 placed cells, 926,280 um2 of
+       cells, 53.50% utilization
+   * - cells
+     - 56,363 synthesized, 52,722 without buffers and ties, 5,556
+       registers
+
+``make views`` then wrote the hand-off views from this run's database and
+sign-off extraction (three timing models, abstract LEF, netlist,
+constraints and GDS), exit 0.

@@ -11,60 +11,66 @@ APB on `pclk`.
 
 ![routed layout](runs/layout.png)
 
-The picture is the cell density of the routed database of 09:51 (the
-routed figures below), written by `make layout-png`
-(`scripts/layout_png.py`).
+The picture is the cell density of the routed database of the third whole
+run (commit cd00f85), written by `make layout-png` (`scripts/layout_png.py`).
 
 The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the design review is in `doc/design_review.rst`.
+`doc/interface.rst`, the chip-level notes in `doc/integration.rst`, and the
+design review is in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The routed figures come from the
-database that `make final` built at 09:51 from commit c556f78's flow (RTL
-of commit 98b16a4), judged by `signoff run` with every group but the decks
-(`runs/first_route.rst`). DRC and LVS passed with no marker on the routed
-database of 08:35, made by the same RTL and an earlier clock tree. Synthesis
-changed after that run (commit da404c7, register names only), and the design
-has not been routed again since. There is one level, so flat timing is the
-level's own timing.
+The design is **signed off**: `signoff run signoff/lmh.toml` gave
+`SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`, with every check of both modes at all three corners, DRC
+and LVS included, and the project's own scripts all passed in the same
+`make signoff` (exit 0, 6,015 s). The pending list is empty.
+
+The figures come from `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
+fresh clone of commit cd00f85 with an empty build folder and an empty HOME
+(the third whole run in `runs/whole_runs.rst`; its figures are in
+`runs/signoff.csv`). Later commits change documents only. There is one
+level, so flat timing is the level's own timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | one event a cycle | 100 accepted events per 100 cycles | bench `test=workload` |
-| bench, coverage, mutants | pass, 90% lines and branches | pass; 100% lines and branches; 28 of 30 and 20 of 20 mutants caught | `signoff` function group |
-| gate-level bench | pass | pass on the synthesized and final netlists, 3 random starts and all ones | 09:51 database |
-| cells | about 32,000 (estimate) | 55,610 synthesized (Booth recoding, 10 CORDIC iterations), 61,422 placed | `runs/synthesis.rst` |
-| clk_core setup, slow corner, OCV | met at 10 ns | +0.454 ns func and shift | 09:51 database |
-| hold, fast corner | met | -0.013 ns at one input port (`apb_wdata[24]`), open | 09:51 database |
-| bank loop | one cycle, no exception | one cycle: +2.28 ns register to register, +1.79 ns to B_DIN (slow) | `make check-loop` |
-| pclk | 25 ns, 1 ns uncertainty | met | 09:51 database |
-| clocks | skew, slew, port registers | pass: skew 0.53 ns, port skew 0.30 ns, clock slew 148 ps (typ) | 09:51 database |
-| SRAM clock lead | about 0.8 ns | 0.77 to 0.94 ns (slow) | `make check-clock-lead` |
-| outline | 3:2 at 53% | 3:2 die 3044.64 x 2029.76 um, 52.26%; the frozen outline for 53% is 3021.60 x 2014.40 um (specification, Floorplan) and is not applied yet | 09:51 database |
-| static IR drop | 3% per rail | 0.064%, fed over every TopMetal1 strap (no chip feed points given yet) | 09:51 database |
-| power | | 157.7 mW on the workload (81.3 mW in the SRAMs) | 09:51 database |
-| DRC, LVS, antennas | clean | clean, 0 router violations | 08:35 database (antennas: 09:51) |
-| electrical | slew, capacitance, fanout | open: 15 outputs over 300 fF, two clock gates' root buffers with 16 loads | 09:51 database |
-| rtl check | final netlist equals RTL | open: wrong register pairing, fixed in synthesis, not re-routed | `signoff/pending` |
+| bench, coverage, mutants | pass, 90% lines and branches | pass; 100% lines and branches; 28 of 30 and 20 of 20 mutants caught | third whole run |
+| gate-level bench | pass | pass on the synthesized and final netlists, 3 random starts and all ones | third whole run |
+| cells | about 32,000 (estimate) | 56,363 synthesized (Booth recoding, 10 CORDIC iterations; 52,722 without buffers and ties), 63,365 placed | third whole run, `runs/synthesis.rst` |
+| clk_core setup, slow corner, OCV | met at 10 ns | +0.932 ns func (shift +2.633 ns) | third whole run |
+| hold, every corner and mode | met | +0.039 ns (fast, `apb_wdata[18]` into `u_apb.wdata[18]_reg`) | third whole run |
+| bank loop | one cycle, no exception | one cycle: +2.18 ns register to register, +1.84 ns to B_DIN (slow) | `make check-loop`, third whole run |
+| pclk | 25 ns, 1 ns uncertainty | met | third whole run |
+| clocks | skew, slew, port registers | pass: skew 0.638 ns, port skew 0.231 ns (limit 0.5), clock slew 71 ps (typ, limit 150) | third whole run |
+| SRAM clock lead | about 0.8 ns | 0.652 to 0.938 ns (slow) | `make check-clock-lead`, third whole run |
+| outline | 3:2 at 53% | die 3021.60 x 2014.40 um (1.5000), core 3001.44 x 1992.06 um, 53.50% | `make check-layout`, third whole run |
+| static IR drop | 3% per rail | 0.063% (0.757 mV) at the chip's feed points (`doc/integration.rst`, Power) | third whole run |
+| power | | 160.3 mW on the workload (81.1 mW in the SRAMs, 24.8 mW clock) | third whole run |
+| DRC, LVS, antennas, routing | clean | clean: 0 markers of 862 DRC rules, LVS 270,135 instances and 63,926 nets, 0 router markers, 0 antenna violations | third whole run |
+| electrical | slew, capacitance, fanout | pass: no pin over its limit | third whole run |
+| rtl check | final netlist equals RTL | pass: every register paired; 594 of 19,504 compare points rest on random cycles | third whole run |
 
-Closed: the specification, interface and review table; the reference model,
-the RTL and the bench with mutants and coverage in CI; the Murphi models;
-the constraints of both modes; the flow from synthesis to GDS with scan
-stitching, the SRAM clock lead and antenna repair; the own scripts for the
-four-state run, the scan shift through every chain, the clock lead and
-skew, the layout targets and the bank loop.
+Closed: the specification, interface, integration notes and review table;
+the reference model, the RTL and the bench with mutants and coverage in CI;
+the Murphi models; the constraints of both modes; the flow from synthesis to
+GDS at the frozen outline (die 3021.60 x 2014.40 um) with scan stitching,
+clock nets held to 8 loads, the SRAM clock lead, buffers at every SRAM
+signal pin and antenna repair; the static drop at the chip's feed points;
+`make signoff` from a clean checkout with `runs/signoff.csv`; the own
+scripts for the four-state run, the scan shift through every chain, the
+clock lead and skew, the layout targets, the bank loop and the feed points;
+the hand-off views (`make views`).
 
-Open (each in `signoff/pending` with its figure where the sign-off command
-judges it):
+Open:
 
-* post-route electrical repair and one input-port hold endpoint; the ECO
-  stage drafted in `flow/eco_fix.tcl` does not route to convergence yet
-* the rtl check after the synthesis naming fix, which needs a new route
-* the frozen outline (53%) applied to the floorplan, then a whole
-  `make signoff` from a clean checkout and `runs/signoff.csv`
-* IR drop with the chip's real feed points
-* the functional ECO (floor at zero)
+* The repair stage on the routed database (`make eco`, `flow/eco_fix.tcl`)
+  does not route to convergence: after its edits the detailed router
+  assigns tracks for every guide again and reached 469,907 violations in its
+  first iteration on a copy of the first whole run's database. The flow no
+  longer needs it (the third whole run has no miss to repair), but a
+  functional ECO will need a working incremental route.
+* The functional ECO (floor at zero) is not started.
 
 Known weaknesses:
 
@@ -72,6 +78,12 @@ Known weaknesses:
   with a core reset shorter than its specified minimum (the handshake model
   passes without the flag at legal lengths), and `cnt_marker[17]` stuck at
   0 needs over 131,072 markers.
+* The rtl check proves all but 594 compare points (bin map and transform
+  products) and runs those over 20,000 random cycles. A probe with the
+  CORDIC angle registers listed as retimed showed that those random cycles
+  never move the CORDIC registers, since the pipeline needs APB set-up
+  first, so the points that rest on them are weakly exercised there; the
+  gate-level bench on the final netlist runs the full datapath.
 * The bench does not compare `scan_out`, which the RTL ties low and the
   netlist drives from the chains; the scan shift run checks the chains.
 * At 10 CORDIC iterations no event can sit exactly at an angular bin
@@ -84,6 +96,12 @@ Known weaknesses:
   test.
 * The coordinate tables' 40 um channel is the routing hot spot; the global
   router needed low layer adjustments (Metal3 0.3) to clear it.
+* The flow's own final timing report, with all three corners loaded and the
+  nominal extraction, reads hold a little worse than sign-off (for example
+  -0.023 ns against +0.010 ns on the first whole run); sign-off's figure,
+  one corner at a time, is the one that counts.
+* The static drop is far below its limit (under 0.1%) because the block's
+  TopMetal1 straps are fed every 100.8 um; the chip's own drop adds to it.
 
 ## Tools
 
@@ -103,11 +121,13 @@ placed database.
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `route`, `final` | one flow stage each, with a checkpoint in `build/lmh/` |
-| `make check-clock-lead`, `check-layout`, `check-loop`, `four-state`, `scan-shift` (each with a `-case` target that must fail) | the own scripts |
-| `make eco` | the draft repair stage on the routed database |
+| `make check-clock-lead`, `check-layout`, `check-loop`, `four-state`, `scan-shift`, `check-feed-points` (each with a `-case` target that must fail) | the own scripts |
+| `make feed-points` | writes `signoff/lmh.feed.toml`, the chip's feed points on the block's straps, from the power grid |
+| `make views` | after `make signoff`: a timing model for each corner (one session a corner, from sign-off's extraction), abstract LEF, netlist, constraints and GDS in `build/lmh/views/` |
+| `make eco` | the draft repair stage on the routed database (does not converge yet) |
 | `make ci` | the CI checks |
 | `make model` | the Murphi models of the bank pipeline and the APB handshake |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own scripts |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 A stage reruns when the content of its inputs changes. `THREADS` (default
 8) pins the thread count of every tool run.
