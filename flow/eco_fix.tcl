@@ -203,15 +203,23 @@ foreach net [lsort -unique $touched_nets] {
   }
 }
 puts "ECO routing: $rerouted nets unrouted"
-# Nets whose stored wires the detailed router would misread are taken off here too, inside the incremental
-# window, so that the global router gives them fresh guides (taken off after it, they had none, and the
-# detailed route diverged).
-clear_extended_wires
 global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
 save_checkpoint 9_eco_edit.odb
 
 # DETAILED ROUTE
-set violations [route_with_antennas 9_eco]
+# Unedited, the signed-off database routes again with 0 violations after one iteration, with and without an
+# incremental global route. After the edits, the router stops (DRT-1010) on diagonal stored wires of nets that
+# the edits did not touch, at SRAM and port pins; taking off every stored wire with an extended end (1,329
+# nets) then makes the route diverge (495,583 violations in its first iteration). Open: the edits still
+# disturb those wires somehow, and this stage does not converge yet.
+if {[catch {set violations [route_with_antennas 9_eco]} message]} {
+  if {![string match *DRT-1010* $message]} {
+    error $message
+  }
+  puts "ECO routing: $message"
+  clear_extended_wires
+  set violations [route_with_antennas 9_eco]
+}
 
 # FILL
 filler_placement $fillers

@@ -159,3 +159,11 @@ exit 0.
 ``make views`` then wrote the hand-off views from this run's database and
 sign-off extraction (three timing models, abstract LEF, netlist,
 constraints and GDS), exit 0.
+
+The ECO stage was tried again on a copy of this run's database. Without
+edits, a detailed route of the loaded database ends its first iteration
+with 0 violations, with and without an incremental global route. With the
+stage's edits (48 new or resized cells, 46 nets unrouted), the router stops
+on diagonal stored wires (DRT-1010) of untouched nets at SRAM and port
+pins, and with every extended-end wire taken off (1,329 nets) it reached
+495,583 violations in its first iteration and was stopped.

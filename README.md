@@ -29,7 +29,8 @@ and LVS included, and the project's own scripts all passed in the same
 The figures come from `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
 fresh clone of commit cd00f85 with an empty build folder and an empty HOME
 (the third whole run in `runs/whole_runs.rst`; its figures are in
-`runs/signoff.csv`). Later commits change documents only. There is one
+`runs/signoff.csv`). Later commits change documents and the ECO stage
+(`flow/eco_fix.tcl`), which `make signoff` does not run. There is one
 level, so flat timing is the level's own timing.
 
 | target | specification | measured | run |
@@ -65,11 +66,14 @@ the hand-off views (`make views`).
 Open:
 
 * The repair stage on the routed database (`make eco`, `flow/eco_fix.tcl`)
-  does not route to convergence: after its edits the detailed router
-  assigns tracks for every guide again and reached 469,907 violations in its
-  first iteration on a copy of the first whole run's database. The flow no
-  longer needs it (the third whole run has no miss to repair), but a
-  functional ECO will need a working incremental route.
+  does not route to convergence. On a copy of the signed-off database an
+  unedited route reaches 0 violations after one iteration, but after the
+  stage's edits (48 new or resized cells, 46 nets) the router stops on
+  diagonal stored wires (DRT-1010) of untouched nets at SRAM and port pins,
+  and with those wires taken off it diverges (495,583 violations in its
+  first iteration). The flow no longer needs the stage (the third whole run
+  has no miss to repair), but a functional ECO will need a working
+  incremental route.
 * The functional ECO (floor at zero) is not started.
 
 Known weaknesses:
