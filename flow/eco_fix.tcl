@@ -43,9 +43,9 @@ proc net_signatures {} {
   return $signatures
 }
 
-# The detailed router misreads a stored wire whose path ends on a point with an extension, and stops with
-# DRT-1010 on an unsupported non-orthogonal wire. Such wires are taken off before each detailed route, so
-# those nets are routed again inside their stored guides.
+# A fallback: the detailed router can stop with DRT-1010 (an unsupported non-orthogonal wire) on a stored wire
+# whose path ends on a point with an extension. Such wires are taken off, so those nets are routed again
+# inside their stored guides.
 proc clear_extended_wires {} {
   set decoder [odb::dbWireDecoder]
   set cleared 0
@@ -69,13 +69,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # ROUTED PARASITICS
-# Extracted at the kit's nominal rules. Sign-off scales capacitance by 1.12 at the slow corner, which the
-# repair margins below cover.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/9_eco_base.spef
+# The final stage's extraction of this database, at the kit's nominal rules. Sign-off scales capacitance by
+# 1.12 at the slow corner, which the repair margins below cover. Nothing is extracted in this session before
+# routing: extraction drops the router's patches from the stored wires, and the detailed router then stopped
+# on them (DRT-1010) and, with them taken off, diverged.
+set base_spef $build_dir/8_final.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/9_eco_base.spef
+  read_spef -corner $corner $base_spef
 }
 report_eco 9_eco_before
 
@@ -146,7 +146,7 @@ dict for {name worst} $slow_leaves {
 # are then read over it for every net that was not edited.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/9_eco_base.spef
+  read_spef -corner $corner $base_spef
 }
 
 # ELECTRICAL REPAIR
@@ -207,11 +207,8 @@ global_route -end_incremental -congestion_report_file $report_dir/9_eco_congesti
 save_checkpoint 9_eco_edit.odb
 
 # DETAILED ROUTE
-# Unedited, the signed-off database routes again with 0 violations after one iteration, with and without an
-# incremental global route. After the edits, the router stops (DRT-1010) on diagonal stored wires of nets that
-# the edits did not touch, at SRAM and port pins; taking off every stored wire with an extended end (1,329
-# nets) then makes the route diverge (495,583 violations in its first iteration). Open: the edits still
-# disturb those wires somehow, and this stage does not converge yet.
+# The stored wires are read as they are. Wires with an extended end are taken off only if the router stops on
+# one of them (DRT-1010), which it did when this session had extracted parasitics before routing.
 if {[catch {set violations [route_with_antennas 9_eco]} message]} {
   if {![string match *DRT-1010* $message]} {
     error $message
@@ -236,6 +233,7 @@ catch {reset_path -from [get_ports scan_en]}
 write_sdc -no_timestamp $build_dir/9_eco.sdc
 
 # PARASITICS
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/9_eco.spef
 foreach corner $corners {

@@ -2,7 +2,7 @@
 THREADS ?= 8
 LMH_BUILD ?= build/lmh
 LMH_ECO_OPENROAD = LMH_BUILD=$(LMH_BUILD) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
-LMH_ECO_INPUTS := $(LMH_BUILD)/8_final.odb flow/eco_fix.tcl flow/clock_lead.tcl flow/stream_gds.py \
+LMH_ECO_INPUTS := $(LMH_BUILD)/8_final.odb $(LMH_BUILD)/8_final.spef flow/eco_fix.tcl flow/clock_lead.tcl flow/stream_gds.py \
   flow/settings.tcl flow/layout_settings.tcl flow/common.tcl flow/lmh_func.sdc flow/lmh_shift.sdc
 
 # CONTENT STAMP

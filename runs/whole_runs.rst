@@ -167,3 +167,14 @@ stage's edits (48 new or resized cells, 46 nets unrouted), the router stops
 on diagonal stored wires (DRT-1010) of untouched nets at SRAM and port
 pins, and with every extended-end wire taken off (1,329 nets) it reached
 495,583 violations in its first iteration and was stopped.
+
+The cause was then found: the stage extracted parasitics in its own session
+before routing, and extraction drops the router's patches from the stored
+wires. Reading the final stage's extraction instead, the stage's edits on a
+copy of this run's database (48 new or resized cells, 46 nets) routed to 0
+violations in four iterations (257, 55, 50, 0) and one antenna round, with
+0 antenna nets; the flow's own timing after it read +0.950 ns setup and
++0.050 ns hold.
+``signoff run --only slack,electrical,clocks,routing,antenna,equiv,placement,parasitics``
+on the repaired database passed all eight (setup +0.932 ns, hold
++0.068 ns, 0 router markers); the other checks were not run on it.

@@ -66,14 +66,16 @@ the hand-off views (`make views`).
 Open:
 
 * The repair stage on the routed database (`make eco`, `flow/eco_fix.tcl`)
-  does not route to convergence. On a copy of the signed-off database an
-  unedited route reaches 0 violations after one iteration, but after the
-  stage's edits (48 new or resized cells, 46 nets) the router stops on
-  diagonal stored wires (DRT-1010) of untouched nets at SRAM and port pins,
-  and with those wires taken off it diverges (495,583 violations in its
-  first iteration). The flow no longer needs the stage (the third whole run
-  has no miss to repair), but a functional ECO will need a working
-  incremental route.
+  now routes to convergence: on a copy of the signed-off database its
+  edits (48 new or resized cells, hold repaired to a 0.05 ns margin, 46 nets
+  unrouted) routed to 0 violations and 0 antenna nets. It had diverged
+  because it extracted parasitics in its own session before routing, which
+  drops the router's patches from the stored wires; it now reads the final
+  stage's extraction. `signoff run --only` with slack, electrical, clocks,
+  routing, antenna, equiv, placement and parasitics passed on the repaired
+  database (setup +0.932 ns, hold +0.068 ns); DRC, LVS, power, the rtl
+  check and the rest were not run on it. `make eco` is not part of `make
+  signoff`.
 * The functional ECO (floor at zero) is not started.
 
 Known weaknesses:
@@ -128,7 +130,7 @@ placed database.
 | `make check-clock-lead`, `check-layout`, `check-loop`, `four-state`, `scan-shift`, `check-feed-points` (each with a `-case` target that must fail) | the own scripts |
 | `make feed-points` | writes `signoff/lmh.feed.toml`, the chip's feed points on the block's straps, from the power grid |
 | `make views` | after `make signoff`: a timing model for each corner (one session a corner, from sign-off's extraction), abstract LEF, netlist, constraints and GDS in `build/lmh/views/` |
-| `make eco` | the draft repair stage on the routed database (does not converge yet) |
+| `make eco` | the repair stage on the routed database (`build/lmh/9_eco.odb`, its GDS and views); not part of `make signoff` |
 | `make ci` | the CI checks |
 | `make model` | the Murphi models of the bank pipeline and the APB handshake |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
