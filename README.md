@@ -130,7 +130,7 @@ placed database.
 | `make check-clock-lead`, `check-layout`, `check-loop`, `four-state`, `scan-shift`, `check-feed-points` (each with a `-case` target that must fail) | the own scripts |
 | `make feed-points` | writes `signoff/lmh.feed.toml`, the chip's feed points on the block's straps, from the power grid |
 | `make views` | after `make signoff`: a timing model for each corner (one session a corner, from sign-off's extraction), abstract LEF, netlist, constraints and GDS in `build/lmh/views/` |
-| `make eco` | the repair stage on the routed database (`build/lmh/9_eco.odb`, its GDS and views); not part of `make signoff` |
+| `make eco` | the repair stage on the routed database (`build/lmh/9_eco.odb` with its DEF, netlist, SPEF and GDS); not part of `make signoff` |
 | `make ci` | the CI checks |
 | `make model` | the Murphi models of the bank pipeline and the APB handshake |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
