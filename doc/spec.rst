@@ -581,6 +581,14 @@ Full scan is inserted by the flow: eight chains, 0 to 6 on ``clk_core`` and
 7 on ``pclk``, ordered by location. No chain crosses clocks and none ends on
 a synchronizer's first stage. ``scan_out`` is tied low in the RTL.
 
+While ``scan_en`` is high, the SRAM wrappers hold every enable of every
+SRAM low (``A_MEN``, ``A_WEN``, ``A_REN`` and those of port B), so a shift
+neither writes nor reads the arrays and the tables and bins keep their
+contents. ``scan_mode`` alone does not hold them. In a capture cycle the
+SRAMs work as in functional mode, so their read paths are tested, and a
+capture can write a word. Software therefore reloads the tables and clears
+the bins after a test that includes capture cycles.
+
 Floor at zero (ECO revision)
 ----------------------------
 

@@ -53,6 +53,7 @@ module lmh_bank (
   // SRAM
   lmh_bank_sram u_sram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (update_valid | read_valid),
     .read_address  (address),
     .read_data     (sram_read_data),

@@ -119,6 +119,7 @@ module lmh_lookup (
   // COORDINATE TABLES
   lmh_table_sram u_table_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable_a),
     .write      (sram_write),
     .address    (sram_address_a),
@@ -128,6 +129,7 @@ module lmh_lookup (
 
   lmh_table_sram u_table_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable_b),
     .write      (sram_write),
     .address    (sram_address_b),

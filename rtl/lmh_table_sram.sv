@@ -1,6 +1,7 @@
 // Coordinate table of 512 words on one single-port SRAM macro.
 module lmh_table_sram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -8,12 +9,18 @@ module lmh_table_sram (
   output logic [31:0] read_data
 );
 
+  // SCAN SHIFT HOLD
+  // Every enable is held low while scan_en is high, so a shift neither writes nor reads the array.
+  logic access;
+
+  assign access = enable & ~scan_en;
+
   // BIST off, all bits written
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (~write),
+    .A_MEN       (access),
+    .A_WEN       (write & ~scan_en),
+    .A_REN       (~write & ~scan_en),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

@@ -115,3 +115,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# OUTLINE
+# Fixed at RTL freeze: die 3021.60 x 2014.40 um (3:2), sized for 53% utilization from the routed cell area.
+[[goal]]
+figure = "die_area_um2"
+min = 6086710.0
+max = 6086712.0
