@@ -172,7 +172,8 @@ listed read 0 and are ignored on write.
      - ``STATUS``
      - RO
      - 0x2
-     - [0] ``busy``; [1] ``drained``; [2] ``armed``; [3] reserved, reads 0
+     - [0] ``busy``; [1] ``drained``; [2] ``armed``; [3] ``floored`` in
+       the ECO revision, 0 in the base revision
    * - 0x010 to 0x030
      - ``R00`` to ``R22``
      - RW
@@ -251,6 +252,20 @@ at the action edge; an increment at the same edge is lost. The active
 coefficient set is not visible; it resets to the same values as the shadow
 set. Registers reset to their values at ``core_rst_n``; the coordinate
 tables and the bins keep their contents through either reset.
+
+Floor flag (ECO revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision a delayed update that would take a bin below zero
+writes zero, and sets ``STATUS.floored``. The flag stays set until the edge
+that ends a readout or a clear. With ``CTRL.ingest`` set, the next frame
+starts at that edge, so a read after the readout returns 0 or the next
+frame's floor, and a read before the readout command can miss updates
+still in the pipeline. Software reads the flag of a frame after the
+readout command, from a ``STATUS`` read with ``busy`` and ``drained`` both
+1, taken before the last readout word (``ro_last``) is taken. At that
+point every update of the frame has been written and the flag has not yet
+been cleared.
 
 Outcomes where requests meet
 ----------------------------
