@@ -4,7 +4,7 @@ VERIFY_THREADS ?= 4
 VERIFY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: four-state four-state-case scan-shift scan-shift-case verify-kit
+.PHONY: four-state four-state-case scan-shift scan-shift-case scan-shift-sram-case verify-kit
 
 verify-kit:
 	@test -n "$(PDK_ROOT)" && test -d "$(KIT_REF)" || { echo "PDK_ROOT does not hold ihp-sg13g2"; exit 1; }
@@ -52,12 +52,10 @@ four-state-case: verify-kit
 	@echo "four-state fails on apb_slverr without reset, as it must"
 
 # SCAN SHIFT SIMULATION
-# Cells are read from Liberty by Yosys, which leaves out the clock gates (tests/scan/clock_gate_cells.v), and
-# the SRAMs, which no chain passes, are empty.
+# Cells are read from Liberty by Yosys, which leaves out the clock gates (tests/scan/clock_gate_cells.v). The
+# SRAMs are behavioural models (tests/scan/sram_macros.sv) that store words and report every enable seen in shift.
 SCAN_NETLIST ?= build/lmh/8_final.v
 SCAN_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SCAN_SRAM_LIBERTY = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 SCAN_SECONDS := 300
 SCAN_VERILATOR_FLAGS = --binary --timing -j $(VERIFY_THREADS) -Wno-fatal -Wno-lint -Wno-style \
   --top-module lmh_scan_shift_tb
@@ -67,12 +65,11 @@ define scan_shift_run
 	@test -f $(2) || { echo "scan-shift: no netlist $(2)"; exit 1; }
 	@rm -rf $(1) && mkdir -p $(1)
 	@TMPDIR=/tmp yosys -q -l $(1)/cells.log -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN_LIBERTY); \
-	  write_verilog -noattr $(1)/cells.v; design -reset; \
-	  read_liberty -lib $(SCAN_SRAM_LIBERTY); write_verilog -noattr -blackboxes $(1)/sram.v"
+	  write_verilog -noattr $(1)/cells.v"
 	@python3 tests/scan/scan_chains.py --netlist $(2) --liberty $(SCAN_LIBERTY) --plusargs $(1)/plusargs \
 	  > $(1)/trace.log 2>&1; cat $(1)/trace.log
 	@timeout $(SCAN_SECONDS) verilator $(SCAN_VERILATOR_FLAGS) --Mdir $(1)/obj -o scan_shift \
-	  tests/scan/lmh_scan_shift_tb.sv tests/scan/clock_gate_cells.v $(1)/cells.v $(1)/sram.v $(2) \
+	  tests/scan/lmh_scan_shift_tb.sv tests/scan/sram_macros.sv tests/scan/clock_gate_cells.v $(1)/cells.v $(2) \
 	  > $(1)/verilator.log 2>&1 || { tail -20 $(1)/verilator.log; echo "scan-shift: Verilator failed"; exit 1; }
 	@timeout $(SCAN_SECONDS) $(1)/obj/scan_shift $$(cat $(1)/plusargs) > $(1)/shift.log 2>&1; \
 	  status=$$?; grep '^SCAN' $(1)/shift.log; \
@@ -82,8 +79,10 @@ endef
 scan-shift: verify-kit
 	$(call scan_shift_run,$(VERIFY_DIR)/scan-shift,$(SCAN_NETLIST))
 	@grep -q '^SCAN trace PASS$$' $(VERIFY_DIR)/scan-shift/trace.log && \
+	  grep -q '^SCAN sram: PASS' $(VERIFY_DIR)/scan-shift/shift.log && \
+	  grep -q '^SCAN table: PASS' $(VERIFY_DIR)/scan-shift/shift.log && \
 	  grep -q '^SCAN SHIFT PASS' $(VERIFY_DIR)/scan-shift/shift.log && \
-	  ! grep -q 'SCAN SHIFT FAIL' $(VERIFY_DIR)/scan-shift/shift.log || \
+	  ! grep -q 'FAIL' $(VERIFY_DIR)/scan-shift/shift.log || \
 	  { echo "scan-shift: FAIL on $(SCAN_NETLIST), see $(VERIFY_DIR)/scan-shift"; exit 1; }
 
 # The case ties low the scan input of the middle flop of chain 3 in a copy of the netlist.
@@ -98,3 +97,24 @@ scan-shift-case: verify-kit
 	  grep -q '^SCAN SHIFT FAIL' $(VERIFY_DIR)/scan-shift-case/run/shift.log || \
 	  { echo "scan-shift-case: the cut in chain 3 was not found"; exit 1; }
 	@echo "scan-shift fails on a cut chain 3, as it must"
+
+# The case moves A_MEN and A_WEN of table A, in a copy of the netlist, to copies of their gates with scan_en tied
+# inactive. Table A alone must then show enables in shift, and a word of table A must change.
+SCAN_CASE_MACRO := u_lookup.u_table_a.u_macro
+
+scan-shift-sram-case: verify-kit
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift-sram-case: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(VERIFY_DIR)/scan-shift-sram-case
+	python3 tests/cases/scan_sram_ungated.py --netlist $(SCAN_NETLIST) --liberty $(SCAN_LIBERTY) \
+	  --macro $(SCAN_CASE_MACRO) --pins A_MEN,A_WEN --output $(VERIFY_DIR)/scan-shift-sram-case/ungated.v
+	$(call scan_shift_run,$(VERIFY_DIR)/scan-shift-sram-case/run,$(VERIFY_DIR)/scan-shift-sram-case/ungated.v)
+	@log=$(VERIFY_DIR)/scan-shift-sram-case/run/shift.log; \
+	  grep -q '^SCAN trace PASS$$' $(VERIFY_DIR)/scan-shift-sram-case/run/trace.log && \
+	  grep -q '^SCAN sram $(SCAN_CASE_MACRO): FAIL, A_MEN at' $$log && \
+	  [ $$(grep -c '^SCAN sram .*: FAIL' $$log) -eq 1 ] && \
+	  grep -q '^SCAN sram: FAIL' $$log && \
+	  grep -q '^SCAN table 0x0[89a-f]..: FAIL' $$log && \
+	  grep -q '^SCAN table: FAIL' $$log && \
+	  grep -q '^SCAN SHIFT FAIL' $$log || \
+	  { echo "scan-shift-sram-case: the ungated enables of $(SCAN_CASE_MACRO) were not found"; exit 1; }
+	@echo "scan-shift fails on $(SCAN_CASE_MACRO) with its enables ungated, as it must"

@@ -9,6 +9,7 @@ module lmh_tb;
   localparam real PCLK_PERIOD = 25.0;
   localparam real PCLK_START = 3.3;                        // keeps pclk edges off clk_core edges
   localparam int BINS = 8192;
+  localparam int MARKER_RUN = 133000;                      // past bit 17 of the event counters
 
   localparam logic [12:0] ADDR_ID = 13'h000;
   localparam logic [12:0] ADDR_CTRL = 13'h004;
@@ -2030,6 +2031,29 @@ module lmh_tb;
     source_quiet();
     reg_check(ADDR_STATUS, 32'h2, 32'hF);
 
+    // over 2^17 delayed markers, every corner dropped, take all four counters past bit 17
+    check_counters();
+    counters_clear();
+    reg_write(ADDR_AXIAL_OFFSET, 32'(40 * 256));
+    source_delayed_percent = 100;
+    source_marker_percent = 100;
+    source_random = 1;
+    ingest(1);
+    while (count_marker < MARKER_RUN)
+      core_tick();
+    ingest(0);
+    source_quiet();
+    if (count_dropped != count_accepted || count_marker != count_accepted || count_delayed != count_accepted)
+      fail("bench: the marker run was not all delayed, dropped markers");
+    $display("swap: %0d markers with nothing armed", count_marker);
+    check_counters();
+    counters_clear();
+    check_counters();
+    reg_write(ADDR_AXIAL_OFFSET, {16'b0, SCANNER.axial_offset});
+    source_delayed_percent = 20;
+    source_marker_percent = 0;
+    reg_check(ADDR_STATUS, 32'h2, 32'hF);
+
     // armed: the marker and every later event use the new set
     reg_write(ADDR_CTRL, CTRL_SWAP_ARM);
     reg_check(ADDR_STATUS, 32'h6, 32'hF);
@@ -2825,6 +2849,7 @@ module lmh_tb;
     case (test_name)
       "workload": limit = 80000;
       "bank_order": limit = 120000;
+      "swap": limit = 200000;
       default: limit = 60000;
     endcase
 
