@@ -1,18 +1,23 @@
 Integration notes
 =================
 
-The histogrammer is delivered as one hard block, ``lmh_top``, with its GDS,
-an abstract LEF, Liberty timing views at the three corners, the netlist, the
-parasitics and the constraints of both modes. These notes give what the
-chip top needs to place, clock, power and test it. The ports and registers
-are in the interface description and the function in the specification.
+The histogrammer is delivered as one hard block, ``lmh_top``, in two
+revisions: the base, and the ECO revision, which holds bins at zero
+(specification, Floor at zero). Both have the same outline and the same
+pins, and each comes with its GDS, an abstract LEF, Liberty timing models at
+the three corners, the netlist, the parasitics and the constraints of both
+modes. These notes give what the chip top needs to place, clock, power and
+test the block. The ports and registers are in the interface description
+and the function in the specification.
 
 Outline and pins
 ----------------
 
-The die is a 3:2 rectangle. Its size follows the routed cell area and is
-fixed at RTL freeze; the trial outline is 3037.92 x 2025.28 um with the core
-10.08 um inside the die edge.
+The die is 3021.60 x 2014.40 um, a 3:2 rectangle fixed at RTL freeze. The
+core is 3001.44 x 1992.06 um (527 rows of 6253 sites). It lies 10.08 um
+inside the west and east die edges, 11.34 um above the south edge and
+11.00 um below the north edge, because rows start on a multiple of their
+3.78 um height.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +25,9 @@ fixed at RTL freeze; the trial outline is 3037.92 x 2025.28 um with the core
    * - edge
      - ports
      - layers
-   * - west
-     - ``ev_valid``, ``ev_data[47:0]``, ``ev_ready``, in bit order facing
-       the coordinate SRAMs
+   * - west, facing the coordinate SRAMs
+     - ``ev_ready``, ``ev_valid``, ``ev_data[0]`` to ``ev_data[47]``, south
+       to north (Event pin order, below)
      - Metal3
    * - east
      - ``ro_valid``, ``ro_data[31:0]``, ``ro_last``, ``ro_ready``
@@ -51,9 +56,10 @@ corner, as for any sink of its own tree.
 
 In scan shift both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are
 1, and the eight chains are ``scan_in[i]`` to ``scan_out[i]``: chains 0 to
-6 on ``clk_core``, chain 7 on ``pclk``. A scan test overwrites the
-coordinate tables and the bins, so software loads the tables and clears the
-bins after test.
+6 on ``clk_core``, chain 7 on ``pclk``. The SRAMs are neither read nor
+written while ``scan_en`` is high, but a capture cycle can write a word, so
+software loads the tables and clears the bins after a test with capture
+cycles.
 
 Resets
 ------
@@ -78,13 +84,80 @@ the block alone; the chip's own grid drop comes on top.
 Hand-off views
 --------------
 
-``make views``, after ``make signoff``, writes the block's views into
-``build/lmh/views/``: a Liberty timing model for each corner
-(``lmh_top_slow_1p08V_125C.lib``, ``lmh_top_typ_1p20V_25C.lib``,
-``lmh_top_fast_1p32V_m40C.lib``), each written in a session with only that
-corner loaded and with sign-off's extraction for it; the abstract LEF
-``lmh_top.lef``; the netlist ``lmh_top.v``; the functional constraints
-``lmh_top.sdc``; and the GDS ``lmh_top.gds``. The timing models are written
-from the functional constraints without the ports' driving cells, so that
-no arc counts an assumed driver; the chip's own drivers and loads apply at
-its level.
+Both revisions are handed off as the same set of files. ``make views``
+writes them after each revision's sign-off run, the base into
+``build/views/base/`` and the ECO revision into ``build/views/eco/``
+(``make views-base`` or ``make views-eco`` writes one of them). Every view
+comes from the revision's signed-off database with its netlist and GDS, and
+from the extraction of its sign-off run. Nothing is rebuilt, and the run
+stops before it writes anything when an input of either revision is
+missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - used for
+   * - ``lmh_top_slow_1p08V_125C.lib``, ``lmh_top_typ_1p20V_25C.lib``,
+       ``lmh_top_fast_1p32V_m40C.lib``
+     - Liberty timing model, one for each corner
+     - timing of the top with the block as one cell
+   * - ``lmh_top.lef``
+     - abstract LEF
+     - floorplan, placement and routing of the top
+   * - ``lmh_top.gds``
+     - layout
+     - chip assembly, DRC and LVS
+   * - ``lmh_top.v``
+     - netlist without fill cells
+     - LVS, gate-level simulation and flat timing
+   * - ``lmh_top_slow_1p08V_125C.spef``, ``lmh_top_typ_1p20V_25C.spef``,
+       ``lmh_top_fast_1p32V_m40C.spef``
+     - parasitics, one file for each corner, from sign-off's extraction
+     - flat timing with the netlist
+   * - ``lmh_top_func.sdc``, ``lmh_top_shift.sdc``
+     - constraints, one file for each mode
+     - timing the block with its netlist and parasitics, at the block's own
+       port budgets
+
+Each timing model is written in a session that loads only its own corner,
+because with several corners loaded the fast model's arcs would take the
+slow corner's clock path and hide hold misses at the chip. The models are
+written from the functional constraints without the ports' driving cells,
+so that no arc counts an assumed driver, and the chip's own drivers and
+loads apply at its level. They cover functional mode only, so the chip
+times scan shift through the block flat, with the netlist, the parasitics
+and ``lmh_top_shift.sdc``.
+
+The constraint files are the block's own constraints of each mode, written
+out after they were read with the extraction of all three corners. Every
+port delay then refers to the clock pin of the register nearest the mean
+clock arrival at all three corners, so the files read without the helper
+procedures that the block's own constraints call. They keep the drivers and
+loads that the port budgets assume.
+
+The abstract LEF blocks Metal1 to TopMetal1 over the whole die and gives
+the supply pins as the TopMetal1 straps (Power, above), so the chip routes
+over the block on TopMetal2 only.
+
+Event pin order
+~~~~~~~~~~~~~~~
+
+The 50 event pins are 0.72 x 0.20 um Metal3 rectangles on the west die
+edge, 0.84 um apart. The table gives each pin's centre from the die's
+lower-left corner, south to north. It is written from the routed database
+by ``make pin-order``, and ``make check-pin-order`` fails when a database's
+event pins differ from it. The ECO keeps every pin where it is, and
+``make views`` checks each revision's event pins against this table before
+it writes that revision's views.
+
+.. include:: event_pins.rst
+
+Revision differences
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision differs from the base in the floor at zero in each bank
+and in ``STATUS[3]`` (``floored``). Its cells added and moved and its
+sign-off figures against the base's are given here once its sign-off run is
+complete.

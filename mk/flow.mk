@@ -15,8 +15,9 @@ endef
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, never for a date alone.
+# Stamp $(1) over the files $(2), in the build folder $(3) if given.
 define lmh_stamp
-$(LMH_BUILD)/stamps/$(1).sha256: $(2) lmh-always
+$(or $(3),$(LMH_BUILD))/stamps/$(1).sha256: $(2) lmh-always
 	@mkdir -p $$(@D)
 	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; \
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
@@ -175,23 +176,3 @@ check-feed-points-case: $(LMH_BUILD)/4_pdn.odb
 	else echo "CASE check-feed-points: the moved point fails the comparison, as it must"; fi
 
 ci-flow: place check-floorplan check-floorplan-case
-
-# HAND-OFF VIEWS
-# Written after a whole sign-off run, from the database it judged and its extraction (nothing is rebuilt): a timing model for each corner in a session of its
-# own, the abstract LEF and the netlist. The constraints are the functional mode's without driving cells.
-LMH_SIGNOFF_DIR ?= build/signoff/lmh-base
-LMH_VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-
-.PHONY: views
-views:
-	@test -f $(LMH_BUILD)/8_final.odb || { echo "views: no $(LMH_BUILD)/8_final.odb; run make signoff first"; exit 1; }
-	@mkdir -p $(LMH_BUILD)/views $(LMH_BUILD)/logs
-	grep -v '^set_driving_cell' flow/lmh_func.sdc > $(LMH_BUILD)/views/lmh_top.sdc
-	@for pair in $(LMH_VIEW_CORNERS); do \
-	  corner=$${pair%%:*}; name=$${pair#*:}; spef=$(LMH_SIGNOFF_DIR)/parasitics/$$name.spef; \
-	  test -f $$spef || { echo "views: no sign-off extraction $$spef; run make signoff first"; exit 1; }; \
-	  LMH_VIEW_CORNER=$$corner LMH_VIEW_SPEF=$$spef LMH_VIEW_SDC=$(LMH_BUILD)/views/lmh_top.sdc \
-	    $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/views_$$corner.log flow/views.tcl || exit 1; \
-	done
-	cp $(LMH_BUILD)/8_final.gds $(LMH_BUILD)/views/lmh_top.gds
-	@ls $(LMH_BUILD)/views

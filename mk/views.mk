@@ -1,0 +1,107 @@
+# VIEWS SETTINGS
+THREADS ?= 8
+LMH_BUILD ?= build/lmh
+LMH_VIEWS ?= build/views
+LMH_VIEWS_OPENROAD = THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
+LMH_VIEWS_CORNERS := slow typ fast
+LMH_VIEWS_SPEFS := slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef
+LMH_VIEWS_MODES := func shift
+
+# REVISION INPUTS
+# Each revision's views come from the database that its own sign-off run judged and from that run's extraction.
+LMH_VIEWS_BASE_DB ?= $(LMH_BUILD)/8_final.odb
+LMH_VIEWS_BASE_GDS ?= $(LMH_BUILD)/8_final.gds
+LMH_VIEWS_BASE_NETLIST ?= $(LMH_BUILD)/8_final.v
+LMH_VIEWS_BASE_PARASITICS ?= build/signoff/lmh-base/parasitics
+LMH_VIEWS_ECO_DB ?= build/lmh-eco/9_eco.odb
+LMH_VIEWS_ECO_GDS ?= build/lmh-eco/9_eco.gds
+LMH_VIEWS_ECO_NETLIST ?= build/lmh-eco/9_eco.v
+LMH_VIEWS_ECO_PARASITICS ?= build/signoff/lmh-eco/parasitics
+
+views-inputs-base views-base: VIEW_REVISION = base
+views-inputs-base views-base: VIEW_DB = $(LMH_VIEWS_BASE_DB)
+views-inputs-base views-base: VIEW_GDS = $(LMH_VIEWS_BASE_GDS)
+views-inputs-base views-base: VIEW_NETLIST = $(LMH_VIEWS_BASE_NETLIST)
+views-inputs-base views-base: VIEW_PARASITICS = $(LMH_VIEWS_BASE_PARASITICS)
+views-inputs-eco views-eco: VIEW_REVISION = eco
+views-inputs-eco views-eco: VIEW_DB = $(LMH_VIEWS_ECO_DB)
+views-inputs-eco views-eco: VIEW_GDS = $(LMH_VIEWS_ECO_GDS)
+views-inputs-eco views-eco: VIEW_NETLIST = $(LMH_VIEWS_ECO_NETLIST)
+views-inputs-eco views-eco: VIEW_PARASITICS = $(LMH_VIEWS_ECO_PARASITICS)
+
+# HAND-OFF VIEWS
+# Written after a whole sign-off run of each revision, and nothing is rebuilt. The inputs of both revisions are
+# looked for before the first session starts, so that a missing one stops make views at once.
+.PHONY: views views-base views-eco views-inputs-base views-inputs-eco
+views: views-inputs-base views-inputs-eco views-base views-eco
+
+views-inputs-base views-inputs-eco:
+	@missing=0; \
+	for input in $(VIEW_DB) $(VIEW_GDS) $(VIEW_NETLIST) $(addprefix $(VIEW_PARASITICS)/,$(LMH_VIEWS_SPEFS)); do \
+	  test -f $$input || { echo "views: no $$input for the $(VIEW_REVISION) revision"; missing=1; }; \
+	done; \
+	test $$missing = 0 || { echo "views: the $(VIEW_REVISION) revision needs its database, GDS, netlist and sign-off extraction"; exit 1; }
+
+# A revision's pins must match the committed event pin table before its views are written.
+# The views go to a folder of their own first, so that a failed run never leaves a mixed set behind.
+views-base: views-inputs-base
+views-eco: views-inputs-eco
+views-base views-eco:
+	@$(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(VIEW_DB)
+	rm -rf $(LMH_VIEWS)/$(VIEW_REVISION).partial
+	mkdir -p $(LMH_VIEWS)/$(VIEW_REVISION).partial $(LMH_VIEWS)/logs
+	grep -v '^set_driving_cell' flow/lmh_func.sdc > $(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc
+	for corner in $(LMH_VIEWS_CORNERS); do \
+	  LMH_VIEW_CORNER=$$corner LMH_VIEW_DB=$(VIEW_DB) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
+	    LMH_VIEW_SDC=$(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
+	    $(LMH_VIEWS_OPENROAD) -log $(LMH_VIEWS)/logs/$(VIEW_REVISION)_$$corner.log flow/views.tcl || exit 1; \
+	done
+	for mode in $(LMH_VIEWS_MODES); do \
+	  LMH_VIEW_MODE=$$mode LMH_VIEW_DB=$(VIEW_DB) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
+	    LMH_VIEW_SDC=flow/lmh_$$mode.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
+	    $(LMH_VIEWS_OPENROAD) -log $(LMH_VIEWS)/logs/$(VIEW_REVISION)_$$mode.log flow/views.tcl || exit 1; \
+	done
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LMH_VIEWS)/logs/$(VIEW_REVISION)_*.log; then \
+	  echo "views: a constraint matches nothing in the $(VIEW_REVISION) revision"; exit 1; fi
+	for spef in $(LMH_VIEWS_SPEFS); do cp $(VIEW_PARASITICS)/$$spef $(LMH_VIEWS)/$(VIEW_REVISION).partial/lmh_top_$$spef || exit 1; done
+	cp $(VIEW_NETLIST) $(LMH_VIEWS)/$(VIEW_REVISION).partial/lmh_top.v
+	cp $(VIEW_GDS) $(LMH_VIEWS)/$(VIEW_REVISION).partial/lmh_top.gds
+	rm -rf $(LMH_VIEWS)/$(VIEW_REVISION)
+	mv $(LMH_VIEWS)/$(VIEW_REVISION).partial $(LMH_VIEWS)/$(VIEW_REVISION)
+	@ls $(LMH_VIEWS)/$(VIEW_REVISION)
+
+# EVENT PIN ORDER
+# pin-order writes the committed table that the integration notes include, and check-pin-order fails when
+# a database's event pins differ from it. LMH_PIN_DB names another database, such as the ECO revision's.
+LMH_PIN_DB ?= $(LMH_BUILD)/8_final.odb
+LMH_PIN_TABLE := doc/event_pins.rst
+LMH_PIN_CHECK := $(LMH_VIEWS)/pin_order/$(basename $(notdir $(LMH_PIN_DB)))
+
+.PHONY: pin-order check-pin-order check-pin-order-case
+pin-order:
+	@test -f $(LMH_PIN_DB) || { echo "pin-order: no $(LMH_PIN_DB)"; exit 1; }
+	@mkdir -p $(LMH_VIEWS)/logs
+	PIN_ORDER_DB=$(LMH_PIN_DB) PIN_ORDER_OUT=$(LMH_PIN_TABLE) \
+	  $(LMH_VIEWS_OPENROAD) -log $(LMH_VIEWS)/logs/pin_order.log scripts/pin_order.tcl
+
+check-pin-order:
+	@test -f $(LMH_PIN_DB) || { echo "check-pin-order: no $(LMH_PIN_DB)"; exit 1; }
+	@mkdir -p $(LMH_VIEWS)/pin_order
+	PIN_ORDER_DB=$(LMH_PIN_DB) PIN_ORDER_OUT=$(LMH_PIN_CHECK).rst \
+	  $(LMH_VIEWS_OPENROAD) -log $(LMH_PIN_CHECK).log scripts/pin_order.tcl
+	@diff $(LMH_PIN_TABLE) $(LMH_PIN_CHECK).rst || \
+	  { echo "check-pin-order: $(LMH_PIN_TABLE) is not the event pin order of $(LMH_PIN_DB)"; exit 1; }
+	@echo "check-pin-order: $(LMH_PIN_DB) has the event pins of $(LMH_PIN_TABLE)"
+
+# The case moves one event pin a track along the edge, and the check must name it.
+check-pin-order-case: check-pin-order
+	@mkdir -p $(LMH_VIEWS)/cases $(LMH_VIEWS)/logs
+	LMH_CASE_IN=$(LMH_PIN_DB) LMH_CASE_OUT=$(LMH_VIEWS)/cases/event_pin_moved.odb \
+	  $(LMH_VIEWS_OPENROAD) -log $(LMH_VIEWS)/logs/case_event_pin_moved.log tests/cases/event_pin_moved.tcl
+	@if $(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(LMH_VIEWS)/cases/event_pin_moved.odb \
+	  > $(LMH_VIEWS)/logs/check_event_pin_moved.log 2>&1; then \
+	  echo "check-pin-order passed a moved pin"; exit 1; fi
+	@cat $(LMH_VIEWS)/logs/check_event_pin_moved.log
+	@grep -q '^> .*ev_data\[20\]' $(LMH_VIEWS)/logs/check_event_pin_moved.log || \
+	  { echo "check-pin-order failed, but not on ev_data[20]"; exit 1; }
+	@echo "check-pin-order fails on a moved pin, as it must"
