@@ -66,4 +66,55 @@ The architecture was reviewed in two rounds, by working concrete cases through i
    * - After a clear command the ECO's floor flag stays set and is reported against the next frame, since only the end of a readout clears it.
      - low
      - The ECO clears the flag when a clear command ends as well as when a readout ends.
-     - not built yet: the ECO revision and its tests come later
+     - ECO revision, test=floor
+
+The landed base was read again before the ECO, as a block owner would: RTL, constraints, flow scripts, run records and the layout picture. The ECO plan was reviewed against the base's bank, register and control RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - The flops that drive the SRAM enables, addresses and data are on the scan chains, so every shift cycle presents shifted values at all ten SRAMs. Tables and bins are overwritten, the SRAMs draw uncontrolled power in shift, and capture takes random read data.
+     - medium
+     - The SRAM wrappers hold every enable low while scan_en is high. scan_mode alone does not hold them, so capture cycles still test the read paths (specification, Scan).
+     - make scan-shift (no SRAM enable in any shift cycle, a table word written before the shift reads back unchanged), make scan-shift-sram-case
+   * - The integration notes gave the trial outline, not the frozen one.
+     - low
+     - The notes state the frozen die and core once, from the floorplan's figures.
+     - reading
+   * - About 60 twin leaf buffers mend registers up to 600 um from their leaf buffer after the tree, in two procedures that repeat each other.
+     - low
+     - Cause: the tree builder clusters sinks next to leaf buffers only on nets with more than 200 sinks, so every smaller gated net is spread over its whole region at up to 8 sinks a leaf (CTS-0100 reports no leaf buffers on them). No option of clock_tree_synthesis changes that threshold, and -clustering_unbalance_ratio 0.8 and 1.0 left the same 38 far sinks. The twins stay, now in one procedure.
+     - CTS stage skew, slew and clock power (runs, whole-run record)
+   * - Hold was +0.039 ns at the fast corner, and the ECO's reroute moves neighbouring wires.
+     - low
+     - The clock tree stage repairs hold to a margin of 0.1 ns.
+     - sign-off hold at every corner and mode
+   * - A mutant of the marker counter's bit 17 survived because no run passed 131,072 markers.
+     - low
+     - test=swap sends 133,008 markers with nothing armed and reads every counter past bit 17.
+     - mutants
+   * - The hand-off views lacked SPEF, and the repair stage was a flow stage that the whole run never ran.
+     - low
+     - make views writes SPEF per corner from sign-off's extraction for both revisions. The repair stage is gone, and its mechanics are the ECO's stage (flow/eco.tcl).
+     - make views, make signoff
+   * - The delayed flag at the clamp is a data register, not a valid. After the last delayed update of a frame floors a bin, the add-stage registers keep their values, so the floor condition stays true and sets the flag again after a clear or a readout.
+     - high
+     - Each bank's flag term is qualified with the add stage's valid. The select stays unqualified, since port B writes only for an update, a readout read or a clear.
+     - test=floor (a clear, then a frame of prompt events only, reads 0)
+   * - The flag term comes from bit 31 of each bank's loop adder, and the outer banks lie far from any place for the one flop. A multicycle path is not valid for a one-cycle pulse into a sticky flop.
+     - high
+     - One flop at the banks' centroid, with its input gates beside it and the eight terms buffered to it. The arrival at each bank's sign and its distance to the site are measured on the frozen database before the edit.
+     - ECO stage report 9_eco_budget.txt, sign-off setup on the ECO revision
+   * - The repair stage, reused as it stood, resized leaf clock buffers and stripped the whole wire of every net whose pins changed, so attaching the new flop would move every arrival on its leaf.
+     - medium
+     - The functional ECO resizes no clock cell. The leaf is the nearest ungated clk_core leaf with at least 20 ps of slew headroom at every corner with the flop attached, its wire is kept, and the arrival shift on it is reported.
+     - [frozen] clock_tree, make check-clock-lead-eco, ECO stage report 9_eco_clock.txt
+   * - The flag clears at the edge that ends a readout, and with ingest set the next frame starts at once. A read after the readout returns 0 or the next frame's floor, and a read before the command misses updates still in the pipeline.
+     - medium
+     - The interface description gives the read point: STATUS with busy and drained both 1, before the last readout word is taken.
+     - test=floor (STATUS read at the first word and with only the last word left)

@@ -35,11 +35,13 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 150 -balance_levels -apply_ndr none
 
-# CLOCK FANOUT
-# The tree builder leaves the root buffer of a small gated net driving every cluster buffer (16 on the lor and
-# CORDIC stage gates of the first routed database). Such a net is cut into parts of at most 8 loads along its
-# longer side, and each part but the first gets a twin of the driver on the driver's own input net, so that
-# every sink keeps the depth of the rest of the tree.
+# CLOCK LEAF TWINS
+# The tree builder clusters a clock net's sinks next to leaf buffers only above 200 sinks, so every gated net
+# below that (CTS-0100 reports no leaf buffers on them) is spread over its whole region, up to 8 sinks a leaf:
+# one lookup address leaf spanned 893 um. A root buffer can also be left driving more than 8 loads. On a net
+# with a register sink, sinks over 250 um from the driver are grouped within 100 um of each other, then a net
+# still over 8 loads is cut along its longer side. Each group or part moves to a twin of the driver on the
+# driver's own input net, at the same depth as the rest of the tree.
 proc clock_load_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -49,61 +51,117 @@ proc clock_load_count {net} {
   }
   return $count
 }
-proc split_clock_net {net} {
-  global db block
+
+proc twin_clock_sinks {net} {
+  global block
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "clock net [$net getName] over the fanout limit has no driving cell"
-  }
-  set buffer [$driver getInst]
-  if {[$buffer findITerm A] eq "NULL"} {
-    error "clock net [$net getName] over the fanout limit is driven by [[$buffer getMaster] getName], not a buffer"
-  }
-  set input_net [[$buffer findITerm A] getNet]
+  set register_net 0
   set sinks {}
-  set xs {}
-  set ys {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set register_net 1
+    }
     lassign [$iterm getAvgXY] - x y
     lappend sinks [list $iterm $x $y]
-    lappend xs $x
-    lappend ys $y
   }
-  set parts [expr {int(ceil([llength $sinks] / 8.0))}]
-  if {[clock_load_count $input_net] + $parts - 1 > 8} {
-    error "clock net [$net getName]: the input net [$input_net getName] of its driver has no room for [expr {$parts - 1}] twins"
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    if {[llength $sinks] > 8} {
+      error "clock net [$net getName] over the fanout limit is not driven by a buffer"
+    }
+    return
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set size [expr {int(ceil([llength $sinks] / double($parts)))}]
-  for {set part 1} {$part < $parts} {incr part} {
-    set moved [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  set buffer [$driver getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  set groups {}
+
+  # Far sinks
+  if {$register_net} {
+    lassign [$driver getAvgXY] - dx dy
+    set far_limit [ord::microns_to_dbu 250]
+    set group_reach [ord::microns_to_dbu 100]
+    set far {}
+    set near {}
+    foreach sink $sinks {
+      lassign $sink - x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $far_limit} {
+        lappend far [list {*}$sink $distance]
+      } else {
+        lappend near $sink
+      }
+    }
+    while {[llength $far] > 0} {
+      set far [lsort -integer -decreasing -index 3 $far]
+      lassign [lindex $far 0] - fx fy
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink - x y
+        if {abs($x - $fx) + abs($y - $fy) <= $group_reach} {
+          lappend group [lrange $sink 0 2]
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      if {[clock_load_count $input_net] + [llength $groups] / 2 >= 8} {
+        puts "CTS twins: [$net getName] keeps [llength $group] far sinks, its input net [$input_net getName] is full"
+        lappend near {*}$group
+      } else {
+        lappend groups far $group
+      }
+    }
+    set sinks $near
+  }
+
+  # Parts over the fanout limit
+  if {[llength $sinks] > 8} {
+    set parts [expr {int(ceil([llength $sinks] / 8.0))}]
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+    for {set part 1} {$part < $parts} {incr part} {
+      lappend groups part [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
+  }
+  if {[clock_load_count $input_net] + [llength $groups] / 2 > 8} {
+    error "clock net [$net getName]: the input net [$input_net getName] of its driver has no room for [expr {[llength $groups] / 2}] twins"
+  }
+
+  set count [dict create far 0 part 0]
+  foreach {kind group} $groups {
+    dict incr count $kind
+    set name "[$buffer getName]_$kind[dict get $count $kind]"
+    set twin_net [odb::dbNet_create $block "${name}_net"]
+    $twin_net setSigType CLOCK
+    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm X] connect $twin_net
     set x 0
     set y 0
-    foreach sink $moved {
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $twin_net
       incr x [lindex $sink 1]
       incr y [lindex $sink 2]
     }
-    set name "[$buffer getName]_part$part"
-    set part_net [odb::dbNet_create $block "${name}_net"]
-    $part_net setSigType CLOCK
-    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
-    [$twin findITerm A] connect $input_net
-    [$twin findITerm X] connect $part_net
-    foreach sink $moved {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $part_net
-    }
-    $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $twin setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $twin setPlacementStatus PLACED
+    puts "CTS twins: [$net getName] gives [llength $group] sinks to $name"
   }
-  puts "CTS fanout: [$net getName] had [llength $sinks] loads, now $parts nets of at most $size"
 }
-set over_limit {}
+
+set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [clock_load_count $net] <= 8} continue
+  if {[$net isSpecial]} continue
   set clock_net [expr {[$net getSigType] eq "CLOCK"}]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -111,92 +169,12 @@ foreach net [$block getNets] {
     }
   }
   if {$clock_net} {
-    lappend over_limit $net
+    lappend clock_nets $net
   }
 }
-foreach net $over_limit {
-  split_clock_net $net
-}
-
-# FAR SINKS
-# A small gated net can leave a leaf buffer reaching registers far apart: on the second whole run one ingest
-# leaf spanned 810 um, and its far register's clock pin had 154 ps of slew at the typical corner (limit
-# 150 ps). Sinks over 250 um from their leaf buffer are grouped within 100 um of each other, and each group
-# gets a twin of the leaf buffer on the same input net beside it, at the same depth as the rest of the tree.
-proc twin_far_sinks {net} {
-  global db block
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-    return
-  }
-  set buffer [$driver getInst]
-  set input_net [[$buffer findITerm A] getNet]
-  lassign [$driver getAvgXY] - dx dy
-  set far_limit [ord::microns_to_dbu 250]
-  set group_reach [ord::microns_to_dbu 100]
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] - x y
-    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-    if {$distance > $far_limit} {
-      lappend far [list $iterm $x $y $distance]
-    }
-  }
-  set part 0
-  while {[llength $far] > 0} {
-    set far [lsort -integer -decreasing -index 3 $far]
-    lassign [lindex $far 0] - fx fy
-    set group {}
-    set rest {}
-    foreach sink $far {
-      lassign $sink - x y
-      if {abs($x - $fx) + abs($y - $fy) <= $group_reach} {
-        lappend group $sink
-      } else {
-        lappend rest $sink
-      }
-    }
-    set far $rest
-    if {[clock_load_count $input_net] >= 8} {
-      puts "CTS far sinks: [$net getName] keeps [llength $group] far sinks, its input net [$input_net getName] is full"
-      continue
-    }
-    set x 0
-    set y 0
-    foreach sink $group {
-      incr x [lindex $sink 1]
-      incr y [lindex $sink 2]
-    }
-    set name "[$buffer getName]_far[incr part]"
-    set part_net [odb::dbNet_create $block "${name}_net"]
-    $part_net setSigType CLOCK
-    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
-    [$twin findITerm A] connect $input_net
-    [$twin findITerm X] connect $part_net
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $part_net
-    }
-    $twin setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $twin setPlacementStatus PLACED
-    puts "CTS far sinks: [$net getName] gives [llength $group] sinks to $name"
-  }
-}
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend leaf_nets $net
-      break
-    }
-  }
-}
-puts "CTS far sinks: [llength $leaf_nets] register leaf nets searched"
-foreach net $leaf_nets {
-  twin_far_sinks $net
+puts "CTS twins: [llength $clock_nets] clock nets searched"
+foreach net $clock_nets {
+  twin_clock_sinks $net
 }
 detailed_placement -max_displacement {500 500}
 estimate_parasitics -placement

@@ -20,18 +20,24 @@ design review is in `doc/design_review.rst`.
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/lmh.toml` gave
-`SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`, with every check of both modes at all three corners, DRC
-and LVS included, and the project's own scripts all passed in the same
-`make signoff` (exit 0, 6,015 s). The pending list is empty.
+The base revision was **signed off** at commit cd00f85: `signoff run
+signoff/lmh.toml` gave `SIGNOFF PASS lmh-base: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`, with every check of both modes at
+all three corners, DRC and LVS included, and the project's own scripts all
+passed in the same `make signoff` (exit 0, 6,015 s). The figures below are
+from that run.
+
+Later commits change the base: the SRAM wrappers hold every enable low in
+scan shift, and the far-sink twins of the clock tree are one procedure. They also add the ECO
+revision (floor at zero) and make `make signoff` build and sign off both
+revisions. No whole run has been made on them yet, so the base is not
+signed off at the current commit and the ECO revision is not signed off.
 
 The figures come from `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
 fresh clone of commit cd00f85 with an empty build folder and an empty HOME
 (the third whole run in `runs/whole_runs.rst`; its figures are in
-`runs/signoff.csv`). Later commits change documents and the ECO stage
-(`flow/eco_fix.tcl`), which `make signoff` does not run. There is one
-level, so flat timing is the level's own timing.
+`runs/signoff.csv`). There is one level, so flat timing is the level's own
+timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,25 +71,20 @@ the hand-off views (`make views`).
 
 Open:
 
-* The repair stage on the routed database (`make eco`, `flow/eco_fix.tcl`)
-  now routes to convergence: on a copy of the signed-off database its
-  edits (48 new or resized cells, hold repaired to a 0.05 ns margin, 46 nets
-  unrouted) routed to 0 violations and 0 antenna nets. It had diverged
-  because it extracted parasitics in its own session before routing, which
-  drops the router's patches from the stored wires; it now reads the final
-  stage's extraction. `signoff run --only` with slack, electrical, clocks,
-  routing, antenna, equiv, placement and parasitics passed on the repaired
-  database (setup +0.932 ns, hold +0.068 ns); DRC, LVS, power, the rtl
-  check and the rest were not run on it. `make eco` is not part of `make
-  signoff`.
-* The functional ECO (floor at zero) is not started.
+* A whole run (`make signoff` from a fresh clone) of the current commit,
+  for both revisions.
+* The ECO revision: its RTL, model and bench patches (`eco/`), the patched
+  synthesis, the layout stage (`make eco`, `flow/eco.tcl`) and its sign-off
+  configuration (`signoff/lmh-eco.toml`) are in place; the bench, coverage
+  and mutants pass on the patched RTL (`make check-function-eco`). The layout
+  stage has run only on a copy of the earlier signed-off database.
+* Release 1.0.
 
 Known weaknesses:
 
-* Two mutants survive. `u_core_cdc.request_seen_low` stuck at 1 shows only
+* One mutant survives. `u_core_cdc.request_seen_low` stuck at 1 shows only
   with a core reset shorter than its specified minimum (the handshake model
-  passes without the flag at legal lengths), and `cnt_marker[17]` stuck at
-  0 needs over 131,072 markers.
+  passes without the flag at legal lengths).
 * The rtl check proves all but 594 compare points (bin map and transform
   products) and runs those over 20,000 random cycles. A probe with the
   CORDIC angle registers listed as retimed showed that those random cycles
@@ -97,9 +98,12 @@ Known weaknesses:
   centre with an angular fraction of 1/256.
 * The concurrent assertions in `rtl/lmh_bank.sv` fire in the first cycles
   of a start from random state before reset has acted.
-* In scan shift the SRAM enables take shift data, so a scan test can
-  overwrite the coordinate tables and bins; software reloads them after
-  test.
+* Every register reset is synchronous, so the first clock edge after
+  `scan_en` falls acts as a capture even with both resets held, and the
+  SRAMs then see the enables that the last shifted load left. The scan
+  shift run avoids it by shifting the captured state back in; a scan test
+  that does not can write a table word or a bin, so software reloads the
+  tables and clears the bins after test.
 * The coordinate tables' 40 um channel is the routing hot spot; the global
   router needed low layer adjustments (Metal3 0.3) to clear it.
 * The flow's own final timing report, with all three corners loaded and the
@@ -119,7 +123,9 @@ in `$PDK_ROOT`. `make model` needs the Debian package `rumur`.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
-function checks of `signoff` (lock, design, bench, coverage, mutants), the
+function checks of `signoff` (lock, design, bench, coverage, mutants) on
+both revisions, the check that a patch that does not apply stops the ECO
+sources, the
 four-state run and its failing case, the flow through placement with the
 floorplan check and its failing case, and `signoff run --early` on the
 placed database.
@@ -127,13 +133,15 @@ placed database.
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `route`, `final` | one flow stage each, with a checkpoint in `build/lmh/` |
-| `make check-clock-lead`, `check-layout`, `check-loop`, `four-state`, `scan-shift`, `check-feed-points` (each with a `-case` target that must fail) | the own scripts |
-| `make feed-points` | writes `signoff/lmh.feed.toml`, the chip's feed points on the block's straps, from the power grid |
-| `make views` | after `make signoff`: a timing model for each corner (one session a corner, from sign-off's extraction), abstract LEF, netlist, constraints and GDS in `build/lmh/views/` |
-| `make eco` | the repair stage on the routed database (`build/lmh/9_eco.odb` with its DEF, netlist, SPEF and GDS); not part of `make signoff` |
+| `make check-clock-lead`, `check-layout`, `check-loop`, `four-state`, `scan-shift`, `check-feed-points`, `check-pin-order` (each with a `-case` target that must fail; `scan-shift-sram-case` too) | the own scripts on the base |
+| `make eco-checks` | the own scripts on the ECO revision (`four-state-eco`, `scan-shift-eco`, `check-clock-lead-eco`, `check-layout-eco`, `check-loop-eco`, `check-feed-points-eco`, `check-pin-order-eco`) |
+| `make feed-points`, `pin-order` | write `signoff/lmh.feed.toml` (the chip's feed points on the block's straps) and `doc/event_pins.rst` (the event pins) from the base database |
+| `make eco-source`, `eco-synth`, `eco` | the ECO revision: the patched sources in `build/lmh-eco/src/`, their synthesis, and the layout stage on the base's final database (`build/lmh-eco/9_eco.odb` with its DEF, netlist, SPEF and GDS) |
+| `make views` | after `make signoff`: for each revision, GDS, abstract LEF, a Liberty model and a SPEF for each corner, the netlist and an SDC for each mode, in `build/views/` |
+| `make check-function`, `check-function-eco` | the function checks of `signoff` on each revision |
 | `make ci` | the CI checks |
 | `make model` | the Murphi models of the bank pipeline and the APB handshake |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS for both revisions, the whole sign-off run on each and the own scripts on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 A stage reruns when the content of its inputs changes. `THREADS` (default
 8) pins the thread count of every tool run.
