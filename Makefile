@@ -39,10 +39,13 @@ check-early: build/lmh/5_place.odb
 ECO_CONFIG := signoff/lmh-eco.toml
 OWN_CHECKS := four-state scan-shift check-clock-lead check-layout check-loop check-feed-points check-pin-order
 
+# The two sign-off runs go side by side, each with its output in build/.
 signoff: final eco
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) > build/signoff-base.out 2>&1 & base=$$!; \
+	sleep 60; $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) > build/signoff-eco.out 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 3 build/signoff-base.out build/signoff-eco.out; \
 	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

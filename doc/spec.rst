@@ -808,8 +808,8 @@ all logic. A 60 um corridor in the middle of the north row carries the
 APB, scan, reset and clock pins into the channel; the other gaps between
 banks are 10 um with a placement blockage. The coordinate SRAMs (416.64 x
 191.34 um) sit at the west end of the channel, one above the other with
-pins facing each other, with ingest and lookup between them and the event
-pins. Data flows west to east: lookup, transform, CORDIC, bin map and
+pins facing each other across 50 um, with ingest and lookup between them
+and the event pins. Data flows west to east: lookup, transform, CORDIC, bin map and
 weights, with the crossbar at the channel centre under the corridor, each
 bank's logic in a band along its pin edge, and readout at the east edge.
 
@@ -825,10 +825,11 @@ rectangle at 53% utilization, fixed at RTL freeze.
 
 The outline follows from the first routed database (cell area 899,775 um2,
 macro area 2,272,778 um2, 3,172,553 um2 in all). 53% needs a core of
-5,985,950 um2. With the core 10.08 um inside the die on the west, east and
-south sides and the die exactly 3:2, the core is 3001.44 um wide (6253
-sites) and 1992.06 um high (527 rows), and the die 3021.60 x 2014.40 um,
-which gives 53.06%; the north margin takes the row rounding (12.26 um). The bank
+5,985,950 um2. With the core 10.08 um inside the die on the west and east
+sides and the die exactly 3:2, the core is 3001.44 um wide (6253 sites)
+and 1992.06 um high (527 rows), and the die 3021.60 x 2014.40 um, which
+gives 53.06%. The rows lie 11.34 um above the south edge and 11.00 um below
+the north edge. The bank
 rows take 2821.96 um (four banks, the 60 um corridor and two 10 um gaps),
 so 89.7 um remain at each row end, more than the planned 20 to 80 um in all
 because the design is larger than planned. The trial outline of that

@@ -272,7 +272,9 @@ report_checks -path_delay min -group_path_count 1 -format end -digits 3 >> $timi
 # Routed wires come out longer than the placement estimate, so slew and capacitance are repaired with margins.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+# Sign-off read hold 0.04 to 0.05 ns on a few paths after a 0.05 ns margin here, and an ECO's reroute moves
+# neighbouring wires, so hold is repaired to 0.1 ns.
+repair_timing -hold -hold_margin 0.1
 detailed_placement -max_displacement {500 500}
 check_placement -verbose
 estimate_parasitics -placement

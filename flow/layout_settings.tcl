@@ -12,7 +12,7 @@ set corridor 60.0
 set north_banks {0 1 2 3}     ;# west to east, pins facing south
 set south_banks {4 5 6 7}     ;# west to east, pins facing north
 set table_west 60.0           ;# coordinate tables, from the west core edge
-set table_space 40.0          ;# between the two tables, where their pins face
+set table_space 50.0          ;# between the two tables, where their pins face
 set macro_halo 6.0
 set track_pitch_x 0.48
 set track_pitch_y 0.42

@@ -17,9 +17,9 @@ proc report_stage {name} {
 
 # GLOBAL ROUTE
 # Metal2 is held back hardest, since the pin access crowds it and the detailed router slows most there. The
-# coordinate tables' pins face each other across a 40 um channel, which also carries the lookup logic and the
+# coordinate tables' pins face each other across a 50 um channel, which also carries the lookup logic and the
 # event data eastward, so the layers above keep enough capacity for that channel (at 0.5 on Metal3 and 0.15 on
-# Metal4 and Metal5 it overflowed there by 12).
+# Metal4 and Metal5 it overflowed there by 12, and at 40 um with the hold buffers of a 0.1 ns margin by 1 to 2).
 set_routing_layers -signal $routing_layers -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
