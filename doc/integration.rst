@@ -157,7 +157,19 @@ it writes that revision's views.
 Revision differences
 ~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision differs from the base in the floor at zero in each bank
-and in ``STATUS[3]`` (``floored``). Its cells added and moved and its
-sign-off figures against the base's are given here once its sign-off run is
-complete.
+The two revisions have the same ports, pins and pin order, outline, power
+grid and clock tree, and the same constraints. Inside, the ECO revision
+differs in three ways:
+
+* Each bank writes zero where a delayed update would take a bin below
+  zero, where the base saturates at 0x80000000. No bin of the ECO revision
+  is ever negative.
+* ``STATUS[3]`` is the sticky ``floored`` flag, which reads 0 in the base.
+  Software reads it as the interface description states (Floor flag).
+* One more scan flop, ``u_control.floored_reg``, stands in one ``clk_core``
+  chain, which is one flop longer. The test program's chain lengths come
+  from the revision's netlist.
+
+The ECO revision's views are used with its GDS, and the base's with the
+base's. The port timing of the two revisions is the same to within the
+figures in the README.

@@ -57,8 +57,9 @@ proc read_constraints {} {
   set_max_delay 40.0 -from [get_ports scan_en]
   # Port budgets count from the mean register arrival, which the flow reads with all three corners loaded and
   # sign-off with one: the APB inputs missed hold by up to 0.036 ns at the fast corner after a repair at a
-  # 0.05 ns margin. The flow holds pclk to 0.1 ns more hold uncertainty than the specification's 1.0 ns.
-  set_clock_uncertainty -hold 1.1 [get_clocks pclk]
+  # 0.05 ns margin, and kept only 0.047 ns with 0.1 ns more uncertainty and a 0.1 ns margin. The flow holds
+  # pclk to 0.15 ns more hold uncertainty than the specification's 1.0 ns.
+  set_clock_uncertainty -hold 1.15 [get_clocks pclk]
 }
 
 # Checkpoints from the clock tree on are timed with propagated clocks and port delays from the mean arrival.

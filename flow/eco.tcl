@@ -590,18 +590,20 @@ foreach inst [$block getInsts] {
 set guarded {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  # A new net whose loads are all base cells is guarded too: the resizer can only buffer in front of loads.
   set new_driver 0
   set new_load 0
   foreach iterm [$net getITerms] {
     if {[lsearch -exact $eco_cells [$iterm getInst]] >= 0} {
       if {[$iterm isOutputSignal]} {
         set new_driver 1
-      } else {
+      } elseif {[$iterm isInputSignal]} {
         set new_load 1
       }
     }
   }
-  if {!$new_driver} {
+  set base_loads_only [expr {$new_driver && !$new_load}]
+  if {!$new_driver || $base_loads_only} {
     $net setDoNotTouch 1
     lappend guarded [list $net $new_load]
   }
@@ -615,9 +617,14 @@ estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $base_spef
 }
-# The flag terms cross up to 1.4 mm, so their wires are buffered.
-repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 400
-repair_timing -setup -setup_margin 0.1
+# The flag terms cross up to 1.4 mm, so their wires are buffered. A repair that stops on one net leaves the
+# rest as it is, for sign-off to judge.
+if {[catch {repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 400} message]} {
+  puts "ECO design repair: $message"
+}
+if {[catch {repair_timing -setup -setup_margin 0.1} message]} {
+  puts "ECO setup repair: $message"
+}
 
 # Hold buffers may also go on base nets in front of new loads. Base cells are left out, so an endpoint whose only
 # loads are base cells keeps its hold slack, which sign-off judges.
