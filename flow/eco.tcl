@@ -578,6 +578,64 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# FANOUT
+# A base net that now drives new loads besides its own can pass the fanout limit of 8, and the resizer may not
+# touch it. The new loads then share a buffer of their own, so that no base load moves.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact $eco_cells [$driver getInst]] >= 0} continue
+  set new_loads {}
+  set base_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[lsearch -exact $eco_cells [$iterm getInst]] >= 0} {
+      lappend new_loads $iterm
+    } else {
+      lappend base_loads $iterm
+    }
+  }
+  set loads [expr {[llength $new_loads] + [llength $base_loads]}]
+  if {$loads <= 8 || [llength $new_loads] == 0} continue
+
+  # Where the base loads alone fill the net, the ones nearest the new loads go behind the buffer as well.
+  set x 0
+  set y 0
+  foreach iterm $new_loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    incr x $lx
+    incr y $ly
+  }
+  set x [expr {$x / [llength $new_loads]}]
+  set y [expr {$y / [llength $new_loads]}]
+  set extra [expr {[llength $base_loads] + 1 - 8}]
+  set moved $new_loads
+  if {$extra > 0} {
+    set ranked {}
+    foreach iterm $base_loads {
+      lassign [[$iterm getInst] getLocation] lx ly
+      lappend ranked [list $iterm [expr {abs($lx - $x) + abs($ly - $y)}]]
+    }
+    foreach entry [lrange [lsort -integer -index 1 $ranked] 0 [expr {$extra - 1}]] {
+      lappend moved [lindex $entry 0]
+    }
+  }
+  if {[llength $moved] > 8} {
+    error "ECO: net [$net getName] has [llength $moved] loads to move behind one buffer"
+  }
+  set name "eco_fanout_[llength $eco_cells]"
+  set shared [add_net ${name}_net]
+  set buffer [add_cell $name sg13g2_buf_2]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $shared
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $shared
+  place_at $buffer $x $y
+  puts "ECO fanout: [$net getName] had $loads loads, [llength $moved] moved behind $name"
+}
+
 # Base cells stay untouched by the repairs below, which may only size and buffer the new logic.
 set locked {}
 foreach inst [$block getInsts] {

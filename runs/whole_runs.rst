@@ -178,3 +178,24 @@ violations in four iterations (257, 55, 50, 0) and one antenna round, with
 ``signoff run --only slack,electrical,clocks,routing,antenna,equiv,placement,parasitics``
 on the repaired database passed all eight (setup +0.932 ns, hold
 +0.068 ns, 0 router markers); the other checks were not run on it.
+
+Fourth whole run (commit c2adeff)
+---------------------------------
+
+The first run with both revisions: the SRAM enables held in scan shift,
+the tree stage's hold margin of 0.1 ns, the coordinate tables 50 um apart
+and the ECO stage. The base flow reached GDS in 28 minutes. The ECO stage
+then stopped, so neither sign-off run started::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'place12950/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_bank1_select_net
+
+The resizer may change only the ECO's cells. The new gate on bank 1's
+select net drives only base cells, which are held, and a wire-length repair
+on that net has nowhere to put a buffer. Such nets are now held too, and a
+repair that stops on one net no longer ends the stage. On this run's base
+database (rebuilt outside the run with the same commit),
+``signoff run --only slack`` read hold +0.047 ns at the fast corner, at
+``apb_wdata[17]`` into ``u_apb.wdata[17]_reg``; every ``clk_core`` path held
+0.068 ns or more. The flow's extra pclk hold uncertainty went from 0.1 to
+0.15 ns for the next run.
