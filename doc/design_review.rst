@@ -92,7 +92,7 @@ The landed base was read again before the ECO, as a block owner would: RTL, cons
      - CTS stage skew, slew and clock power (runs, whole-run record)
    * - Hold was +0.039 ns at the fast corner, and the ECO's reroute moves neighbouring wires.
      - low
-     - The clock tree stage repairs hold to a margin of 0.1 ns.
+     - The clock tree stage repairs hold to a margin of 0.1 ns, the coordinate tables stand 50 um apart so that the channel between them takes the hold cells, and the flow holds pclk to 0.15 ns more hold uncertainty. Not met yet: the fifth whole run kept +0.045 ns at ``scan_in[3]`` and +0.049 ns on one register path (runs, Closure at the frozen outline).
      - sign-off hold at every corner and mode
    * - A mutant of the marker counter's bit 17 survived because no run passed 131,072 markers.
      - low

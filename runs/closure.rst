@@ -99,8 +99,23 @@ next to them, so the base needs at least 0.05 ns everywhere.
    * - 0.1 / 0.05
      - 50 um
      - 1,617, 39
-     - global route passed (5 extra iterations); taken into the fourth
-       whole run
+     - global route passed (5 extra iterations); sign-off hold +0.047 ns
+       (``apb_wdata[17]``), every ``clk_core`` path 0.068 ns or more
+   * - 0.1 / 0.05, pclk 0.15 ns more
+     - 50 um
+     - see the fifth whole run
+     - sign-off hold +0.045 ns (``scan_in[3]`` into a bank's scan input)
+       and +0.049 ns (a CORDIC valid register's scan input), every other
+       endpoint 0.062 ns or more
+
+Two attempts moved the worst hold from +0.039 to +0.047 and +0.045 ns, so
+the target of 0.05 ns is not met yet. Both misses end at a scan input. One
+starts at a port, whose budget the flow reads from the mean arrival over
+all three corners. The other is a register path; the route stage repairs
+hold to 0.05 ns only, and sign-off's extraction reads it at +0.049 ns.
+The next attempt is the route stage's margin at 0.1 ns, now that the wider
+channel has room, and extra flow-only hold uncertainty on the ``clk_core``
+input ports as on pclk.
 
 The overflow lay in the channel between the coordinate tables (about x 115
 to 180 um, y 986 to 1,022 um), 1 to 2 tracks over capacity in a few

@@ -113,11 +113,41 @@ Runs
      - 0
      - 0 (DRC and LVS pass)
      - 926,280 um2, 53.50%
+   * - fourth whole run
+     - c2adeff
+     - base GDS; stopped at the ECO stage (RSZ-3006)
+     - +0.695 (sign-off slack only, base rebuilt)
+     - 0.000
+     - +0.047 (fast)
+     - 0
+     -
+     - tables 50 um apart
+   * - fifth whole run
+     - 593a478
+     - GDS and whole sign-off of both revisions from a clean clone
+     - +0.790 (sign-off, slow)
+     - 0.000
+     - +0.045 (fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 937,925 um2, 53.70%
+   * - ECO on the fifth run's base
+     - 06c191c
+     - ECO GDS and its sign-off
+     - pending
+     - 0.000
+     - pending
+     - 0
+     - pending
+     - 199 cells added, 27 removed
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),
 ``first_route.rst`` (routing and the trial sign-off runs),
-``whole_runs.rst`` (the whole sign-off runs from clean clones), and
+``whole_runs.rst`` (the whole sign-off runs from clean clones),
+``closure.rst`` (the review of the landed base: clock tree, hold margin
+and the ECO trial), ``eco.rst`` (the ECO revision on the frozen base),
+``paths.rst`` (the worst paths of each mode), and
 ``signoff.csv`` (the figures that the sign-off command's record check
 compares with; written by ``make signoff SIGNOFF_FLAGS=--record``, not by
 hand).

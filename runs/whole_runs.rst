@@ -199,3 +199,73 @@ database (rebuilt outside the run with the same commit),
 ``apb_wdata[17]`` into ``u_apb.wdata[17]_reg``; every ``clk_core`` path held
 0.068 ns or more. The flow's extra pclk hold uncertainty went from 0.1 to
 0.15 ns for the next run.
+
+Fifth whole run (commit 593a478)
+--------------------------------
+
+The fourth run's commit with the ECO stage's resizer guard and the flow's
+pclk hold uncertainty at 0.15 ns. The base reached GDS in 25 minutes, the
+ECO stage in 20 more, and the two sign-off runs took about an hour each,
+side by side, most of it DRC (56 minutes); ``make signoff`` ended after
+6,385 s with exit 2.
+
+Verdicts::
+
+   SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL lmh-eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+The own scripts passed on both revisions except the clock lead, which
+failed on both at the slow corner for banks 2 and 3 (the north-east SRAM
+group)::
+
+   INFO lead func slow: SRAM clock pins lead the registers by 0.777 to 1.019 ns, wanted 0.8 +- 0.2 ns
+   FAIL lead: func slow: gen_bank[2].u_bank.u_sram.u_macro/A_CLK leads by 1.019 ns
+   FAIL lead: func slow: gen_bank[3].u_bank.u_sram.u_macro/A_CLK leads by 1.003 ns
+
+The flow tunes each group's lead on global-route estimates (0.806 to 0.867
+ns in its log); the routed and extracted branch of the north-east group
+came out 0.15 ns longer. Sign-off's timing passes with it, at every corner.
+The ECO revision failed electrical on three nets at fanout 9, where the
+imported STATUS read cone added loads to base nets. The fix (a buffer for
+the new loads) is in commit 06c191c, and the ECO was run again with it on
+this run's base database (ECO on the frozen base, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, slow
+     - +0.790 ns func (``u_lookup.word_b[3]_reg`` into
+       ``u_transform_b.product[6][16]_reg``), +1.871 ns shift
+   * - hold, fast
+     - +0.045 ns func and shift (``scan_in[3]`` into
+       ``gen_bank[1].u_bank.forward_two[30]_reg``); +0.049 ns on the
+       worst register path
+   * - clocks
+     - skew 0.769 ns, port skew 0.181 ns, clock slew 74 ps (typ)
+   * - SRAM clock lead (own script)
+     - 0.777 to 1.019 ns at slow: FAIL for banks 2 and 3 (limit 1.0 ns)
+   * - bank loop, four-state, scan shift, layout, feed points, pin order
+       (own scripts)
+     - pass; the scan shift saw no SRAM enable in 3,256 shift cycles and
+       kept the four table words
+   * - electrical
+     - pass, no pin over its limit
+   * - rtl
+     - pass: 4,939 of 5,533 registers proved, the rest with no difference
+       in 64 random runs of 20,000 cycles
+   * - mutants
+     - 29 of 30 and 20 of 20 caught (``cnt_marker[17]`` now caught)
+   * - power
+     - 161.4 mW (81.1 mW in the SRAMs, 25.2 mW clock, 0.018 mW leakage)
+   * - IR drop
+     - 0.066% (0.797 mV) at the chip's feed points
+   * - DRC, LVS
+     - 0 markers of 862 rules; 269,809 instances, 64,925 nets and 191
+       ports compared
+   * - area
+     - 64,384 placed cells, 937,925 um2 of cells, 53.70% utilization
+   * - cells
+     - 56,669 synthesized, 53,005 without buffers and ties, 5,556
+       registers

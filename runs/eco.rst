@@ -1,0 +1,70 @@
+ECO on the frozen base
+======================
+
+The floor-at-zero revision was built by ``make eco`` at commit 06c191c on
+the final database of the fifth whole run (commit 593a478), copied into a
+fresh clone, and then signed off there with ``signoff run
+signoff/lmh-eco.toml --record`` and the own scripts (``make eco-checks``).
+Commit 06c191c changes only the ECO stage against 593a478, so ``make``
+rebuilds the same base from it.
+
+How the change was made
+-----------------------
+
+No tool computes the patch. The patched RTL is synthesized as the base is
+(``build/lmh-eco/1_synth.v``, the revision's ``files.synth``), and
+``flow/eco.tcl`` brings the change into the base database in three parts:
+
+* Each bank's clamp drives result bits 0 to 30 and the matching SRAM write
+  data through one shared net from a NAND3 (the select). The stage finds it
+  in every bank as the one net that feeds all 31 result gates through their
+  own input gate, and gates it with the floor (the add stage's delayed flag
+  and the old sign). Bit 31 of the result and of the write data is gated
+  with the delayed flag, and a fifth gate makes the bank's flag term with
+  the add stage's valid. That is 5 cells a bank. Importing the banks'
+  cones instead would have brought in every 32-bit adder, far over the
+  300-cell limit.
+* The flag register's input cone and the STATUS read bit's cone are taken
+  from the patched netlist (``scripts/eco_cones.py``), cut at every net
+  that the base has by the same name and whose function did not change.
+  133 cells come in; the old read cone's 27 cells, left without loads, are
+  removed.
+* One scan flop, ``u_control.floored_reg``, at the banks' centroid, on an
+  ungated ``clk_core`` leaf and in the nearest ``clk_core`` chain.
+
+Base nets are held from the resizer, which may size and buffer only the new
+cells. Base nets that the imported cone took past a fanout of 8 get a
+buffer for the new loads (and for their nearest base loads where the base
+loads alone fill the net): four nets. Only new cells are legalized, with
+every other cell locked, and the global and detailed routers work
+incrementally; the wires of the 124 nets whose pins changed are taken off,
+and the clock leaf's wire is kept.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - cells
+     - 199 added, 0 resized, 0 moved, 27 removed (goal: added and moved at
+       most 300)
+   * - flag budget before the edit
+     - sign arrival at the slow corner 8.57 to 9.52 ns in the eight banks,
+       773 to 1,389 um from the site (1691.0, 1017.8 um)
+   * - flag path
+     - +1.084 ns at the slow corner in the stage's own final timing, with
+       the input gates beside the register and the terms buffered every
+       400 um
+   * - clock leaf
+     - ``clknet_6_37_0_clk_core_regs``, 71.8 um from the site, the nearest
+       of six with 20 ps of slew headroom: 30.8 ps left at the worst corner
+       with the register on it; arrival at its registers moved by 2.0 ps at
+       the slow corner (placement estimates)
+   * - scan
+     - between ``u_cordic.gen_stage[8].u_stage.out_zm[5]_reg`` and
+       ``u_weights.axis_valid_reg``; the chain is one flop longer
+   * - routing
+     - 0 router violations, 0 antenna nets

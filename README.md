@@ -11,8 +11,14 @@ APB on `pclk`.
 
 ![routed layout](runs/layout.png)
 
-The picture is the cell density of the routed database of the third whole
-run (commit cd00f85), written by `make layout-png` (`scripts/layout_png.py`).
+The picture is the cell density of the base's routed database from the
+fifth whole run (commit 593a478), written by `make layout-png`
+(`scripts/layout_png.py`); `runs/layout_eco.png` is the ECO revision's.
+
+The block comes in two revisions. The base keeps signed bins that saturate
+both ways. The ECO revision, made as an ECO on the base's final database,
+holds at zero any bin that a delayed event would take below zero and sets
+the sticky `STATUS[3]` (`floored`).
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the chip-level notes in `doc/integration.rst`, and the
@@ -20,65 +26,73 @@ design review is in `doc/design_review.rst`.
 
 ## Status
 
-The base revision was **signed off** at commit cd00f85: `signoff run
-signoff/lmh.toml` gave `SIGNOFF PASS lmh-base: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record`, with every check of both modes at
-all three corners, DRC and LVS included, and the project's own scripts all
-passed in the same `make signoff` (exit 0, 6,015 s). The figures below are
-from that run.
+Neither revision is signed off yet at the current commit; each has one
+sign-off verdict and one own script still to close.
 
-Later commits change the base: the SRAM wrappers hold every enable low in
-scan shift, and the far-sink twins of the clock tree are one procedure. They also add the ECO
-revision (floor at zero) and make `make signoff` build and sign off both
-revisions. No whole run has been made on them yet, so the base is not
-signed off at the current commit and the ECO revision is not signed off.
+* **Base**: the fifth whole run (`make signoff THREADS=8
+  SIGNOFF_FLAGS=--record` on a fresh clone of commit 593a478, empty build
+  folder and HOME) gave `SIGNOFF PASS lmh-base: 29 passed; not applicable:
+  frozen, rebuilt, levels, faults, record`, DRC and LVS included. Every own
+  script passed except the SRAM clock lead, which is 1.003 to 1.019 ns for
+  banks 2 and 3 at the slow corner against 0.8 +- 0.2 ns (listed in
+  `signoff/pending`). Hold is +0.045 ns at the fast corner, short of the
+  0.05 ns margin wanted for the ECO.
+* **ECO revision**: in the same run its sign-off failed only electrical
+  (three nets at fanout 9). With that fixed (commit 06c191c, `flow/eco.tcl`
+  only), `make eco` on the fifth run's base database and `signoff run
+  signoff/lmh-eco.toml` gave the verdict in `runs/eco.rst`. It shares the
+  base's clock lead miss.
+* **Freeze**: the fifth run's base (commit 593a478, rebuilt unchanged by
+  `make` at later commits) is the candidate for the netlist and layout
+  freeze, and the ECO revision was built on it. It is not declared frozen
+  while the clock lead and hold margin stay open, since closing them
+  changes the base's tree.
+* **Release 1.0** is not made: no whole run has passed for both revisions,
+  and `signoff run --release` was not run.
 
-The figures come from `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
-fresh clone of commit cd00f85 with an empty build folder and an empty HOME
-(the third whole run in `runs/whole_runs.rst`; its figures are in
-`runs/signoff.csv`). There is one level, so flat timing is the level's own
+Figures are from the fifth whole run (base) and from the ECO run on its
+database (`runs/whole_runs.rst`, `runs/eco.rst`); both are in
+`runs/signoff.csv`. There is one level, so flat timing is the level's own
 timing.
 
-| target | specification | measured | run |
+| target | specification | base (593a478) | ECO revision (06c191c) |
 |---|---|---|---|
-| throughput | one event a cycle | 100 accepted events per 100 cycles | bench `test=workload` |
-| bench, coverage, mutants | pass, 90% lines and branches | pass; 100% lines and branches; 28 of 30 and 20 of 20 mutants caught | third whole run |
-| gate-level bench | pass | pass on the synthesized and final netlists, 3 random starts and all ones | third whole run |
-| cells | about 32,000 (estimate) | 56,363 synthesized (Booth recoding, 10 CORDIC iterations; 52,722 without buffers and ties), 63,365 placed | third whole run, `runs/synthesis.rst` |
-| clk_core setup, slow corner, OCV | met at 10 ns | +0.932 ns func (shift +2.633 ns) | third whole run |
-| hold, every corner and mode | met | +0.039 ns (fast, `apb_wdata[18]` into `u_apb.wdata[18]_reg`) | third whole run |
-| bank loop | one cycle, no exception | one cycle: +2.18 ns register to register, +1.84 ns to B_DIN (slow) | `make check-loop`, third whole run |
-| pclk | 25 ns, 1 ns uncertainty | met | third whole run |
-| clocks | skew, slew, port registers | pass: skew 0.638 ns, port skew 0.231 ns (limit 0.5), clock slew 71 ps (typ, limit 150) | third whole run |
-| SRAM clock lead | about 0.8 ns | 0.652 to 0.938 ns (slow) | `make check-clock-lead`, third whole run |
-| outline | 3:2 at 53% | die 3021.60 x 2014.40 um (1.5000), core 3001.44 x 1992.06 um, 53.50% | `make check-layout`, third whole run |
-| static IR drop | 3% per rail | 0.063% (0.757 mV) at the chip's feed points (`doc/integration.rst`, Power) | third whole run |
-| power | | 160.3 mW on the workload (81.1 mW in the SRAMs, 24.8 mW clock) | third whole run |
-| DRC, LVS, antennas, routing | clean | clean: 0 markers of 862 DRC rules, LVS 270,135 instances and 63,926 nets, 0 router markers, 0 antenna violations | third whole run |
-| electrical | slew, capacitance, fanout | pass: no pin over its limit | third whole run |
-| rtl check | final netlist equals RTL | pass: every register paired; 594 of 19,504 compare points rest on random cycles | third whole run |
+| throughput | one event a cycle | 100 accepted events per 100 cycles | same |
+| bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (12 runs with `test=floor`); 100%; 29 of 30 and 20 of 20 |
+| gate-level bench | pass | pass | pass |
+| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,384 placed | 199 added, 27 removed, none moved (limit 300) |
+| clk_core setup, slow, OCV | met at 10 ns | +0.790 ns func, +1.871 ns shift | sign-off run pending |
+| hold, every corner and mode | met | +0.045 ns (fast, `scan_in[3]`) | sign-off run pending |
+| bank loop | one cycle, no exception | met (`make check-loop`) | met (`make check-loop-eco`) |
+| clocks | skew, slew, port registers | pass: skew 0.769 ns, port skew 0.181 ns, clock slew 74 ps | sign-off run pending |
+| SRAM clock lead | about 0.8 ns | 0.777 to 1.019 ns (slow): own check fails above 1.0 | same tree |
+| outline | 3:2 at 53%, die 3021.60 x 2014.40 um | met, 53.70% | met |
+| static IR drop | 3% per rail | 0.066% at the chip's feed points | sign-off run pending |
+| power | | 161.4 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | sign-off run pending |
+| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,809 instances) | sign-off run pending |
+| electrical | slew, capacitance, fanout | pass | sign-off run pending |
+| equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL |
 
 Closed: the specification, interface, integration notes and review table;
-the reference model, the RTL and the bench with mutants and coverage in CI;
-the Murphi models; the constraints of both modes; the flow from synthesis to
-GDS at the frozen outline (die 3021.60 x 2014.40 um) with scan stitching,
-clock nets held to 8 loads, the SRAM clock lead, buffers at every SRAM
-signal pin and antenna repair; the static drop at the chip's feed points;
-`make signoff` from a clean checkout with `runs/signoff.csv`; the own
-scripts for the four-state run, the scan shift through every chain, the
-clock lead and skew, the layout targets, the bank loop and the feed points;
-the hand-off views (`make views`).
+the reference model, the RTL and the bench with mutants and coverage in CI
+for both revisions; the Murphi models; the constraints of both modes; the
+flow from synthesis to GDS at the frozen outline with scan stitching, clock
+nets held to 8 loads, the SRAM clock lead, buffers at every SRAM signal pin
+and antenna repair; the SRAM enables held in scan shift; the ECO revision's
+patches, synthesis, layout stage and sign-off configuration; `make signoff`
+for both revisions from a clean checkout; the hand-off views (`make views`)
+and the event-pin table.
 
 Open:
 
-* A whole run (`make signoff` from a fresh clone) of the current commit,
-  for both revisions.
-* The ECO revision: its RTL, model and bench patches (`eco/`), the patched
-  synthesis, the layout stage (`make eco`, `flow/eco.tcl`) and its sign-off
-  configuration (`signoff/lmh-eco.toml`) are in place; the bench, coverage
-  and mutants pass on the patched RTL (`make check-function-eco`). The layout
-  stage has run only on a copy of the earlier signed-off database.
-* Release 1.0.
+* The SRAM clock lead of banks 2 and 3 (1.019 ns at slow, 0.019 ns over the
+  own script's bound). The flow tunes each group's lead on global-route
+  estimates, and the routed branch came out 0.15 ns longer.
+* Hold margin: +0.045 ns at `scan_in[3]` and +0.049 ns on one register path
+  at the fast corner, against the 0.05 ns wanted before the ECO. Two
+  attempts are recorded in `runs/closure.rst`, with the next one named.
+* The netlist and layout freeze, one whole run that passes for both
+  revisions, and release 1.0.
 
 Known weaknesses:
 
