@@ -3,16 +3,16 @@ lmh-base,bench_cycles,22431
 lmh-base,bench_throughput_pct,100
 lmh-base,bench_workload_end_ns,140667
 lmh-base,bench_workload_start_ns,30664.5
-lmh-base,cell_area_um2,926280
+lmh-base,cell_area_um2,937925
 lmh-base,core_area_um2,5.97905e+06
 lmh-base,die_area_um2,6.08671e+06
 lmh-base,excepted_endpoints,2472
 lmh-base,exceptions,15
-lmh-base,hold_slack_ns,0.038689
+lmh-base,hold_slack_ns,0.045137
 lmh-base,max_delays_ns,10
 lmh-base,period_ns,10
-lmh-base,power_mw,160.344
-lmh-base,setup_slack_ns,0.932315
-lmh-base,synth_cells,56363
-lmh-base,timed_endpoints,23604
-lmh-base,wire_length_um,3.35194e+06
+lmh-base,power_mw,161.38
+lmh-base,setup_slack_ns,0.790121
+lmh-base,synth_cells,56669
+lmh-base,timed_endpoints,23068
+lmh-base,wire_length_um,3.39375e+06
