@@ -143,3 +143,20 @@ an unbuffered 0.105 pF term wire and an OR4 driving 0.079 pF. With the
 input gates beside the register and the terms buffered every 400 um, it
 read +1.544 ns. Before the edit, the slow-corner arrival at each bank's
 sign was 8.27 to 8.57 ns, 772 to 1,392 um from the site.
+
+SRAM clock lead
+---------------
+
+The fifth whole run's own clock-lead script failed for the north-east
+group (banks 2 and 3) at the slow corner. The flow had left that group
+alone at global route, since its lead lay within the tuning's tolerance of
+0.1 ns over the 0.8 ns target::
+
+   LEAD round 3 north_east   registers 2.644 ns, SRAM pins 1.780 to 1.794 ns, lead 0.857 ns
+
+After detailed routing and extraction the same pins led by 1.003 and 1.019
+ns, 0.15 ns more, where the bound is 1.0 ns. The other groups moved by
+similar amounts and stayed inside it (0.777 ns at the least). The next
+attempt narrows the tolerance to 0.05 ns, so that a group is slowed towards
+0.8 ns before routing adds its share. Since that changes the base's tree,
+it waits for the next base run, and the freeze with it.

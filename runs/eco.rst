@@ -3,7 +3,7 @@ ECO on the frozen base
 
 The floor-at-zero revision was built by ``make eco`` at commit 06c191c on
 the final database of the fifth whole run (commit 593a478), copied into a
-fresh clone, and then signed off there with ``signoff run
+fresh clone, and then judged there with ``signoff run
 signoff/lmh-eco.toml --record`` and the own scripts (``make eco-checks``).
 Commit 06c191c changes only the ECO stage against 593a478, so ``make``
 rebuilds the same base from it.
@@ -68,3 +68,20 @@ Figures
        ``u_weights.axis_valid_reg``; the chain is one flop longer
    * - routing
      - 0 router violations, 0 antenna nets
+
+Checks
+------
+
+The own scripts on the ECO database passed (four-state on the patched RTL,
+scan shift through every chain with the SRAM check, layout, bank loop,
+feed points, pin order), except the clock lead, which fails as the base's
+does (banks 2 and 3, 1.003 and 1.019 ns at slow).
+
+The first sign-off run of this database was killed by the machine's memory
+limit (``Out of memory: Killed process ... (python3)``) while three sign-off
+runs shared the machine. By then 26 checks had passed: lock, design, size,
+bench, structure, placement, crossings, antenna, grid, parasitics,
+electrical, slack, equiv, corners, coverage, macros, mutants, constrained,
+clocks, exceptions, sdc, gatesim, frozen, power, routing and rtl. IR drop,
+DRC, LVS, goals and the record were not reached. A second run was started
+alone.

@@ -39,9 +39,12 @@ sign-off verdict and one own script still to close.
   0.05 ns margin wanted for the ECO.
 * **ECO revision**: in the same run its sign-off failed only electrical
   (three nets at fanout 9). With that fixed (commit 06c191c, `flow/eco.tcl`
-  only), `make eco` on the fifth run's base database and `signoff run
-  signoff/lmh-eco.toml` gave the verdict in `runs/eco.rst`. It shares the
-  base's clock lead miss.
+  only), `make eco` on the fifth run's base database passed every own
+  script but the clock lead, which it shares with the base. Its sign-off
+  run was stopped by the machine's memory limit, with three sign-off runs
+  on the machine, after 26 checks had passed (electrical, equiv, frozen,
+  rtl, slack and routing among them) and before IR drop, DRC and LVS; a
+  second run is under way (`runs/eco.rst`).
 * **Freeze**: the fifth run's base (commit 593a478, rebuilt unchanged by
   `make` at later commits) is the candidate for the netlist and layout
   freeze, and the ECO revision was built on it. It is not declared frozen
@@ -51,7 +54,7 @@ sign-off verdict and one own script still to close.
   and `signoff run --release` was not run.
 
 Figures are from the fifth whole run (base) and from the ECO run on its
-database (`runs/whole_runs.rst`, `runs/eco.rst`); both are in
+database (`runs/whole_runs.rst`, `runs/eco.rst`); the base's are in
 `runs/signoff.csv`. There is one level, so flat timing is the level's own
 timing.
 
