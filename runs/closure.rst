@@ -156,7 +156,13 @@ alone at global route, since its lead lay within the tuning's tolerance of
 
 After detailed routing and extraction the same pins led by 1.003 and 1.019
 ns, 0.15 ns more, where the bound is 1.0 ns. The other groups moved by
-similar amounts and stayed inside it (0.777 ns at the least). The next
-attempt narrows the tolerance to 0.05 ns, so that a group is slowed towards
-0.8 ns before routing adds its share. Since that changes the base's tree,
-it waits for the next base run, and the freeze with it.
+similar amounts and stayed inside it (0.777 ns at the least). A flow run
+of commit 1c04b6c with the tolerance at 0.05 ns slowed the north-east group
+at global route (lead 0.769 ns there) and passed the script on the final
+stage's extraction::
+
+   INFO lead func slow: SRAM clock pins lead the registers by 0.769 to 0.979 ns, wanted 0.8 +- 0.2 ns
+   CHECK CLOCK LEAD PASS
+
+That run had no sign-off, and the change alters the base's tree, so it
+waits for the next whole run, and the freeze with it.

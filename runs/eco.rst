@@ -83,5 +83,37 @@ runs shared the machine. By then 26 checks had passed: lock, design, size,
 bench, structure, placement, crossings, antenna, grid, parasitics,
 electrical, slack, equiv, corners, coverage, macros, mutants, constrained,
 clocks, exceptions, sdc, gatesim, frozen, power, routing and rtl. IR drop,
-DRC, LVS, goals and the record were not reached. A second run was started
-alone.
+DRC, LVS, goals and the record were not reached. A second run, alone on
+the machine, gave::
+
+   SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - frozen
+     - clock tree, ports, pins, pin order and outline: 0 changes; the
+       except entry (the flag register) matched its change
+   * - goal
+     - ``eco_cells`` (cells added and moved) 199, at most 300
+   * - equiv, rtl
+     - pass against the patched netlist and the patched RTL
+   * - setup, slow
+     - +0.770 ns func, +1.948 ns shift
+   * - hold, fast
+     - +0.044 ns (``scan_in[3]``, as in the base)
+   * - clocks
+     - skew 0.769 ns, port skew 0.183 ns, clock slew 76 ps
+   * - electrical
+     - pass
+   * - power
+     - 160.3 mW (80.9 mW in the SRAMs, 25.2 mW clock)
+   * - IR drop
+     - 0.066%
+   * - DRC, LVS
+     - 0 markers of 862 rules; 269,952 instances, 65,097 nets and 191 ports
+       compared

@@ -133,12 +133,12 @@ Runs
      - 937,925 um2, 53.70%
    * - ECO on the fifth run's base
      - 06c191c
-     - ECO GDS and its sign-off
-     - pending
+     - ECO GDS and its sign-off (SIGNOFF PASS lmh-eco)
+     - +0.770 (sign-off, slow)
      - 0.000
-     - pending
+     - +0.044 (fast)
      - 0
-     - pending
+     - 0 (DRC and LVS pass)
      - 199 cells added, 27 removed
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),

@@ -26,8 +26,8 @@ design review is in `doc/design_review.rst`.
 
 ## Status
 
-Neither revision is signed off yet at the current commit; each has one
-sign-off verdict and one own script still to close.
+Both revisions have `SIGNOFF PASS`, and each misses one own target, so
+neither is signed off at the current commit.
 
 * **Base**: the fifth whole run (`make signoff THREADS=8
   SIGNOFF_FLAGS=--record` on a fresh clone of commit 593a478, empty build
@@ -37,14 +37,15 @@ sign-off verdict and one own script still to close.
   banks 2 and 3 at the slow corner against 0.8 +- 0.2 ns (listed in
   `signoff/pending`). Hold is +0.045 ns at the fast corner, short of the
   0.05 ns margin wanted for the ECO.
-* **ECO revision**: in the same run its sign-off failed only electrical
+* **ECO revision**: in the fifth run its sign-off failed only electrical
   (three nets at fanout 9). With that fixed (commit 06c191c, `flow/eco.tcl`
-  only), `make eco` on the fifth run's base database passed every own
-  script but the clock lead, which it shares with the base. Its sign-off
-  run was stopped by the machine's memory limit, with three sign-off runs
-  on the machine, after 26 checks had passed (electrical, equiv, frozen,
-  rtl, slack and routing among them) and before IR drop, DRC and LVS; a
-  second run is under way (`runs/eco.rst`).
+  only), `make eco` on the fifth run's base database and `signoff run
+  signoff/lmh-eco.toml --record` gave `SIGNOFF PASS lmh-eco: 30 passed; not
+  applicable: rebuilt, levels, faults, record`, with the [frozen] table
+  (clock tree, ports, pins, pin order and outline unchanged) and 199 cells
+  added against the limit of 300. Its own scripts passed except the clock
+  lead, which it shares with the base. That run was not one `make
+  signoff` from a clean checkout (`runs/eco.rst`).
 * **Freeze**: the fifth run's base (commit 593a478, rebuilt unchanged by
   `make` at later commits) is the candidate for the netlist and layout
   freeze, and the ECO revision was built on it. It is not declared frozen
@@ -54,7 +55,7 @@ sign-off verdict and one own script still to close.
   and `signoff run --release` was not run.
 
 Figures are from the fifth whole run (base) and from the ECO run on its
-database (`runs/whole_runs.rst`, `runs/eco.rst`); the base's are in
+database (`runs/whole_runs.rst`, `runs/eco.rst`); both are in
 `runs/signoff.csv`. There is one level, so flat timing is the level's own
 timing.
 
@@ -64,16 +65,16 @@ timing.
 | bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (12 runs with `test=floor`); 100%; 29 of 30 and 20 of 20 |
 | gate-level bench | pass | pass | pass |
 | cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,384 placed | 199 added, 27 removed, none moved (limit 300) |
-| clk_core setup, slow, OCV | met at 10 ns | +0.790 ns func, +1.871 ns shift | sign-off run pending |
-| hold, every corner and mode | met | +0.045 ns (fast, `scan_in[3]`) | sign-off run pending |
+| clk_core setup, slow, OCV | met at 10 ns | +0.790 ns func, +1.871 ns shift | +0.770 ns func, +1.948 ns shift |
+| hold, every corner and mode | met | +0.045 ns (fast, `scan_in[3]`) | +0.044 ns (fast, `scan_in[3]`) |
 | bank loop | one cycle, no exception | met (`make check-loop`) | met (`make check-loop-eco`) |
-| clocks | skew, slew, port registers | pass: skew 0.769 ns, port skew 0.181 ns, clock slew 74 ps | sign-off run pending |
+| clocks | skew, slew, port registers | pass: skew 0.769 ns, port skew 0.181 ns, clock slew 74 ps | pass: skew 0.769 ns, port skew 0.183 ns, clock slew 76 ps; tree unchanged ([frozen]) |
 | SRAM clock lead | about 0.8 ns | 0.777 to 1.019 ns (slow): own check fails above 1.0 | same tree |
-| outline | 3:2 at 53%, die 3021.60 x 2014.40 um | met, 53.70% | met |
-| static IR drop | 3% per rail | 0.066% at the chip's feed points | sign-off run pending |
-| power | | 161.4 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | sign-off run pending |
-| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,809 instances) | sign-off run pending |
-| electrical | slew, capacitance, fanout | pass | sign-off run pending |
+| outline | 3:2 at 53%, die 3021.60 x 2014.40 um | met, 53.70% | met, 53.73%; ports, pins and pin order unchanged |
+| static IR drop | 3% per rail | 0.066% at the chip's feed points | 0.066% |
+| power | | 161.4 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.3 mW (80.9 mW SRAMs, 25.2 mW clock) |
+| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,809 instances) | clean (0 markers; LVS 269,952 instances) |
+| electrical | slew, capacitance, fanout | pass | pass |
 | equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL |
 
 Closed: the specification, interface, integration notes and review table;
@@ -90,7 +91,10 @@ Open:
 
 * The SRAM clock lead of banks 2 and 3 (1.019 ns at slow, 0.019 ns over the
   own script's bound). The flow tunes each group's lead on global-route
-  estimates, and the routed branch came out 0.15 ns longer.
+  estimates, and the routed branch came out 0.15 ns longer. A flow run
+  with the tuning's tolerance at 0.05 ns passed the script (0.769 to 0.979
+  ns on the flow's extraction); it is not committed, since it changes the
+  base's tree (`runs/closure.rst`).
 * Hold margin: +0.045 ns at `scan_in[3]` and +0.049 ns on one register path
   at the fast corner, against the 0.05 ns wanted before the ECO. Two
   attempts are recorded in `runs/closure.rst`, with the next one named.
