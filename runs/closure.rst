@@ -157,7 +157,7 @@ alone at global route, since its lead lay within the tuning's tolerance of
 After detailed routing and extraction the same pins led by 1.003 and 1.019
 ns, 0.15 ns more, where the bound is 1.0 ns. The other groups moved by
 similar amounts and stayed inside it (0.777 ns at the least). A flow run
-of commit 1c04b6c with the tolerance at 0.05 ns slowed the north-east group
+of commit 4d0b1c7 with the tolerance at 0.05 ns slowed the north-east group
 at global route (lead 0.769 ns there) and passed the script on the final
 stage's extraction::
 
