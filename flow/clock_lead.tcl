@@ -4,7 +4,9 @@
 # arrival by about 0.8 ns at the slow corner. The tuning runs again at global route, whose long clock wires on
 # the upper layers are faster than the placement estimate.
 set sram_lead 0.8
-set sram_lead_tolerance 0.1
+# The routed clock wires of the far branches came out up to 0.15 ns longer than the global-route estimate, which
+# put banks 2 and 3 at a 1.019 ns lead with a 0.1 ns tolerance; at 0.05 ns the tuning ends nearer the target.
+set sram_lead_tolerance 0.05
 set lead_delay_cells {
   0.60 sg13g2_dlygate4sd3_1
   0.35 sg13g2_dlygate4sd2_1
