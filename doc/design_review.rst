@@ -50,7 +50,7 @@ The architecture was reviewed in two rounds, by working concrete cases through i
    * - The clock lead was planned for ten SRAM clock pins, but there are eighteen (A_CLK and B_CLK on every bank). B_CLK at register latency needs about 700 hold cells on B_DIN and B_ADDR. The setup of the enables is +0.3 to +1.0 ns, not negative.
      - low
      - All eighteen clock pins lead, and the enable setup is stated.
-     - make check-clock-lead (lead 0.77 to 0.94 ns at the slow corner)
+     - make check-clock-lead (lead 0.773 to 0.976 ns at the slow corner in the sixth whole run)
    * - An asynchronously asserted core reset clears registers that feed the D inputs of the SRAM-driving flops, so those inputs can change inside the SRAM's setup window and corrupt a bin.
      - medium
      - core_rst_n is synchronized for assertion as well as release, and every clk_core register has a synchronous reset.
@@ -92,7 +92,7 @@ The landed base was read again before the ECO, as a block owner would: RTL, cons
      - CTS stage skew, slew and clock power (runs, whole-run record)
    * - Hold was +0.039 ns at the fast corner, and the ECO's reroute moves neighbouring wires.
      - low
-     - The clock tree stage repairs hold to a margin of 0.1 ns, the coordinate tables stand 50 um apart so that the channel between them takes the hold cells, and the flow holds pclk to 0.15 ns more hold uncertainty. Not met yet: the fifth whole run kept +0.045 ns at ``scan_in[3]`` and +0.049 ns on one register path (runs, Closure at the frozen outline).
+     - The clock tree and route stages repair hold to a margin of 0.1 ns, the coordinate tables stand 50 um apart so that the channel between them takes the hold cells, and the flow holds pclk to 0.15 ns more hold uncertainty. The sixth whole run read +0.086 ns at the fast corner in both modes and both revisions (runs, Closure at the frozen outline).
      - sign-off hold at every corner and mode
    * - A mutant of the marker counter's bit 17 survived because no run passed 131,072 markers.
      - low

@@ -107,15 +107,24 @@ next to them, so the base needs at least 0.05 ns everywhere.
      - sign-off hold +0.045 ns (``scan_in[3]`` into a bank's scan input)
        and +0.049 ns (a CORDIC valid register's scan input), every other
        endpoint 0.062 ns or more
+   * - 0.1 / 0.1, pclk 0.15 ns more (sixth whole run)
+     - 50 um
+     - 1,644, 158
+     - global route passed (extra iterations); sign-off hold +0.086 ns at
+       the fast corner, +0.174 ns typ, +0.309 ns slow, in both modes and
+       both revisions; setup +0.639 ns
 
-Two attempts moved the worst hold from +0.039 to +0.047 and +0.045 ns, so
-the target of 0.05 ns is not met yet. Both misses end at a scan input. One
-starts at a port, whose budget the flow reads from the mean arrival over
-all three corners. The other is a register path; the route stage repairs
-hold to 0.05 ns only, and sign-off's extraction reads it at +0.049 ns.
-The next attempt is the route stage's margin at 0.1 ns, now that the wider
-channel has room, and extra flow-only hold uncertainty on the ``clk_core``
-input ports as on pclk.
+Two attempts moved the worst hold from +0.039 to +0.047 and +0.045 ns.
+Both misses ended at a scan input. One started at a port, whose budget the
+flow reads from the mean arrival over all three corners. The other was a
+register path; the route stage repaired hold to 0.05 ns only, and
+sign-off's extraction read it at +0.049 ns. The third attempt, the route
+stage's margin at 0.1 ns with the wider channel, met the target: +0.086 ns
+at the worst endpoint (a bank's access value into the crossbar register).
+The extra flow-only uncertainty on the ``clk_core`` input ports was not
+needed and was not added. The cost is on setup: a hold delay cell now sits
+on the ``ev_data[32]`` input path, which is the worst setup path at
++0.639 ns (was +0.790 ns on a transform path).
 
 The overflow lay in the channel between the coordinate tables (about x 115
 to 180 um, y 986 to 1,022 um), 1 to 2 tracks over capacity in a few
@@ -164,5 +173,6 @@ stage's extraction::
    INFO lead func slow: SRAM clock pins lead the registers by 0.769 to 0.979 ns, wanted 0.8 +- 0.2 ns
    CHECK CLOCK LEAD PASS
 
-That run had no sign-off, and the change alters the base's tree, so it
-waits for the next whole run, and the freeze with it.
+That run had no sign-off. The sixth whole run took the 0.05 ns tolerance,
+and its own script passed on both revisions at 0.773 to 0.976 ns (slow),
+0.490 to 0.629 ns (typ) and 0.329 to 0.434 ns (fast).

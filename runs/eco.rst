@@ -1,12 +1,11 @@
 ECO on the frozen base
 ======================
 
-The floor-at-zero revision was built by ``make eco`` at commit 06c191c on
-the final database of the fifth whole run (commit 593a478), copied into a
-fresh clone, and then judged there with ``signoff run
-signoff/lmh-eco.toml --record`` and the own scripts (``make eco-checks``).
-Commit 06c191c changes only the ECO stage against 593a478, so ``make``
-rebuilds the same base from it.
+The floor-at-zero revision is built by ``make eco`` on the final database
+of the base, and ``make signoff`` builds and signs off both revisions. The
+figures below are from the sixth whole run (commit 77b5782), which is the
+netlist and layout freeze. Earlier, the same stage ran at commit 06c191c on
+the fifth run's base (end of this page).
 
 How the change was made
 -----------------------
@@ -43,6 +42,9 @@ and the clock leaf's wire is kept.
 Figures
 -------
 
+From the sixth whole run's ECO stage reports (``build/lmh-eco/reports``)
+and sign-off run.
+
 .. list-table::
    :header-rows: 1
 
@@ -50,12 +52,12 @@ Figures
      - figure
    * - cells
      - 199 added, 0 resized, 0 moved, 27 removed (goal: added and moved at
-       most 300)
+       most 300; sign-off ``eco_cells`` 199)
    * - flag budget before the edit
-     - sign arrival at the slow corner 8.57 to 9.52 ns in the eight banks,
+     - sign arrival at the slow corner 8.54 to 9.37 ns in the eight banks,
        773 to 1,389 um from the site (1691.0, 1017.8 um)
    * - flag path
-     - +1.084 ns at the slow corner in the stage's own final timing, with
+     - +1.162 ns at the slow corner in the stage's own final timing, with
        the input gates beside the register and the terms buffered every
        400 um
    * - clock leaf
@@ -66,16 +68,58 @@ Figures
    * - scan
      - between ``u_cordic.gen_stage[8].u_stage.out_zm[5]_reg`` and
        ``u_weights.axis_valid_reg``; the chain is one flop longer
+   * - fanout
+     - four base nets at 9 loads after the import, each given a buffer for
+       the new loads
    * - routing
      - 0 router violations, 0 antenna nets
 
-Checks
-------
+Sign-off and own scripts
+------------------------
 
-The own scripts on the ECO database passed (four-state on the patched RTL,
-scan shift through every chain with the SRAM check, layout, bank loop,
-feed points, pin order), except the clock lead, which fails as the base's
-does (banks 2 and 3, 1.003 and 1.019 ns at slow).
+::
+
+   SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - frozen
+     - clock tree, ports, pins, pin order and outline: 0 changes; the
+       except entry (the flag register) matched its change
+   * - goal
+     - ``eco_cells`` (cells added and moved) 199, at most 300
+   * - equiv, rtl
+     - pass against the patched netlist and the patched RTL
+   * - setup, slow
+     - +0.640 ns func, +1.833 ns shift
+   * - hold
+     - +0.086 ns fast, +0.180 ns typ, +0.313 ns slow
+   * - clocks
+     - skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps (at the flag
+       register's clock pin)
+   * - power
+     - 160.4 mW (80.9 mW in the SRAMs, 25.2 mW clock)
+   * - IR drop
+     - 0.061%
+   * - DRC, LVS
+     - 0 markers of 862 rules; 269,934 instances, 65,230 nets and 191 ports
+       compared
+
+The own scripts on the ECO database passed: four-state on the patched RTL,
+scan shift through every chain with the SRAM check, clock lead (0.774 to
+0.976 ns at slow), layout, bank loop, feed points and pin order.
+
+Earlier run on the fifth run's base
+-----------------------------------
+
+At commit 06c191c, ``make eco`` ran on the final database of the fifth
+whole run (commit 593a478) in a fresh clone, with the same cell counts and
+leaf. The flag path read +1.084 ns in the stage's timing. Its own scripts
+passed except the clock lead, which failed as the base's did (banks 2 and
+3, 1.003 and 1.019 ns at slow).
 
 The first sign-off run of this database was killed by the machine's memory
 limit (``Out of memory: Killed process ... (python3)``) while three sign-off

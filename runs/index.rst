@@ -140,6 +140,16 @@ Runs
      - 0
      - 0 (DRC and LVS pass)
      - 199 cells added, 27 removed
+   * - sixth whole run
+     - 77b5782
+     - GDS and whole sign-off of both revisions from a clean clone; the
+       freeze
+     - +0.639 (sign-off, slow; ECO +0.640)
+     - 0.000
+     - +0.086 (fast, both revisions)
+     - 0
+     - 0 (DRC and LVS pass, both revisions)
+     - 940,122 um2, 53.74%; ECO 199 cells added
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),

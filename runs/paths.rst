@@ -6,16 +6,16 @@ path at the fast corner, from the sign-off timing reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in each run's
 sign-off folder), recovery and removal checks left out. Times in ns.
 
-Base, fifth whole run (commit 593a478)::
+Base, sixth whole run (commit 77b5782)::
 
-   func setup slow_1p08V_125C: slack +0.7901 ns, u_lookup.word_b[3]_reg -> u_transform_b.product[6][16]_reg (arrival 10.7967, required 11.5868)
-   func hold fast_1p32V_m40C: slack +0.0451 ns, scan_in[3] -> gen_bank[1].u_bank.forward_two[30]_reg (arrival 1.1681, required 1.1229)
-   shift setup slow_1p08V_125C: slack +1.8711 ns, u_apb.address[2]_reg -> u_regs.coeff[0]_reg (arrival 7.6473, required 9.5184)
-   shift hold fast_1p32V_m40C: slack +0.0451 ns, scan_in[3] -> gen_bank[1].u_bank.forward_two[30]_reg (arrival 1.1681, required 1.1229)
+   func setup slow_1p08V_125C: slack +0.6389 ns, ev_data[32] -> u_ingest.event_data[32]_reg (arrival 11.2327, required 11.8716)
+   func hold fast_1p32V_m40C: slack +0.0856 ns, gen_bank[1].u_bank.access_value[20]_reg -> u_crossbar.gen_register[1].value[19]_reg (arrival 1.1736, required 1.0880)
+   shift setup slow_1p08V_125C: slack +1.8989 ns, u_apb.address[2]_reg -> u_regs.coeff[0]_reg (arrival 7.6176, required 9.5165)
+   shift hold fast_1p32V_m40C: slack +0.0856 ns, gen_bank[1].u_bank.access_value[20]_reg -> u_crossbar.gen_register[1].value[19]_reg (arrival 1.1736, required 1.0880)
 
-ECO revision on the fifth run's base (commit 06c191c)::
+ECO revision, sixth whole run (commit 77b5782)::
 
-   func setup slow_1p08V_125C: slack +0.7702 ns, u_lookup.word_b[3]_reg -> u_transform_b.product[6][16]_reg (arrival 10.8151, required 11.5853)
-   func hold fast_1p32V_m40C: slack +0.0442 ns, scan_in[3] -> gen_bank[1].u_bank.forward_two[30]_reg (arrival 1.1682, required 1.1240)
-   shift setup slow_1p08V_125C: slack +1.9483 ns, u_apb.address[2]_reg -> u_regs.coeff[0]_reg (arrival 7.5686, required 9.5169)
-   shift hold fast_1p32V_m40C: slack +0.0442 ns, scan_in[3] -> gen_bank[1].u_bank.forward_two[30]_reg (arrival 1.1682, required 1.1240)
+   func setup slow_1p08V_125C: slack +0.6396 ns, ev_data[32] -> u_ingest.event_data[32]_reg (arrival 11.2333, required 11.8729)
+   func hold fast_1p32V_m40C: slack +0.0856 ns, gen_bank[1].u_bank.access_value[20]_reg -> u_crossbar.gen_register[1].value[19]_reg (arrival 1.1742, required 1.0886)
+   shift setup slow_1p08V_125C: slack +1.8330 ns, u_apb.address[2]_reg -> u_regs.coeff[0]_reg (arrival 7.6835, required 9.5165)
+   shift hold fast_1p32V_m40C: slack +0.0856 ns, gen_bank[1].u_bank.access_value[20]_reg -> u_crossbar.gen_register[1].value[19]_reg (arrival 1.1742, required 1.0886)

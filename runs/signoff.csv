@@ -3,34 +3,34 @@ lmh-base,bench_cycles,22431
 lmh-base,bench_throughput_pct,100
 lmh-base,bench_workload_end_ns,140667
 lmh-base,bench_workload_start_ns,30664.5
-lmh-base,cell_area_um2,937925
+lmh-base,cell_area_um2,940122
 lmh-base,core_area_um2,5.97905e+06
 lmh-base,die_area_um2,6.08671e+06
 lmh-base,excepted_endpoints,2472
 lmh-base,exceptions,15
-lmh-base,hold_slack_ns,0.045137
+lmh-base,hold_slack_ns,0.08562
 lmh-base,max_delays_ns,10
 lmh-base,period_ns,10
-lmh-base,power_mw,161.38
-lmh-base,setup_slack_ns,0.790121
+lmh-base,power_mw,161.503
+lmh-base,setup_slack_ns,0.638906
 lmh-base,synth_cells,56669
 lmh-base,timed_endpoints,23068
-lmh-base,wire_length_um,3.39375e+06
+lmh-base,wire_length_um,3.39521e+06
 lmh-eco,bench_cycles,22431
 lmh-eco,bench_throughput_pct,100
 lmh-eco,bench_workload_end_ns,140667
 lmh-eco,bench_workload_start_ns,30664.5
-lmh-eco,cell_area_um2,939580
+lmh-eco,cell_area_um2,941772
 lmh-eco,core_area_um2,5.97905e+06
 lmh-eco,die_area_um2,6.08671e+06
 lmh-eco,eco_cells,199
 lmh-eco,excepted_endpoints,2472
 lmh-eco,exceptions,15
-lmh-eco,hold_slack_ns,0.044181
+lmh-eco,hold_slack_ns,0.085632
 lmh-eco,max_delays_ns,10
 lmh-eco,period_ns,10
-lmh-eco,power_mw,160.279
-lmh-eco,setup_slack_ns,0.770189
+lmh-eco,power_mw,160.395
+lmh-eco,setup_slack_ns,0.639593
 lmh-eco,synth_cells,56718
 lmh-eco,timed_endpoints,23072
-lmh-eco,wire_length_um,3.422e+06
+lmh-eco,wire_length_um,3.42351e+06

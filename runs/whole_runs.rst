@@ -269,3 +269,92 @@ this run's base database (ECO on the frozen base, below).
    * - cells
      - 56,669 synthesized, 53,005 without buffers and ties, 5,556
        registers
+
+Sixth whole run (commit 77b5782)
+--------------------------------
+
+The fifth run's commit with the ECO stage's fanout buffers (06c191c), the
+route stage's hold margin at 0.1 ns and the SRAM lead tuned to a tolerance
+of 0.05 ns. The base reached GDS in 26 minutes with 1,644 hold buffers at
+the tree stage and 158 at the route stage, and global route cleared its
+overflow in extra iterations; the ECO stage took 14 minutes. The two
+sign-off runs ran side by side (about 60 minutes each, most of it DRC),
+then the own scripts on both revisions. ``make signoff`` ended after
+5,614 s with exit 0.
+
+Verdicts::
+
+   SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own script passed on both revisions: four-state, scan shift (eight
+chains, no SRAM enable active in 3,256 shift edges, the four table words
+kept), clock lead, layout, bank loop, feed points and pin order. The clock
+lead::
+
+   INFO lead func slow: SRAM clock pins lead the registers by 0.773 to 0.976 ns, wanted 0.8 +- 0.2 ns
+   CHECK CLOCK LEAD PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ECO revision
+   * - setup, slow
+     - +0.639 ns func (``ev_data[32]`` into
+       ``u_ingest.event_data[32]_reg``), +1.899 ns shift
+     - +0.640 ns func (same path), +1.833 ns shift
+   * - hold, every mode
+     - +0.086 ns fast, +0.174 ns typ, +0.309 ns slow (a bank's access
+       value into the crossbar register)
+     - +0.086 ns fast, +0.180 ns typ, +0.313 ns slow (same path)
+   * - clocks
+     - skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps (typ)
+     - skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged
+       ([frozen])
+   * - SRAM clock lead (own script)
+     - 0.773 to 0.976 ns at slow
+     - 0.774 to 0.976 ns at slow
+   * - bank loop (own script)
+     - one cycle, +1.840 ns at slow (register to register)
+     - one cycle, met
+   * - electrical
+     - pass, no pin over its limit
+     - pass
+   * - rtl
+     - pass: 4,939 of 5,533 registers proved, the rest run
+     - pass: 4,965 of 5,559 proved, the rest run
+   * - mutants
+     - 29 of 30 and 20 of 20 caught
+     - 29 of 30 and 20 of 20 caught
+   * - power
+     - 161.5 mW (81.1 mW in the SRAMs, 25.2 mW clock, 0.019 mW leakage)
+     - 160.4 mW (80.9 mW in the SRAMs, 25.2 mW clock)
+   * - IR drop
+     - 0.061% (0.73 mV) at the chip's feed points
+     - 0.061%
+   * - DRC, LVS
+     - 0 markers of 862 rules; 269,804 instances, 65,058 nets and 191
+       ports compared
+     - 0 markers; 269,934 instances, 65,230 nets and 191 ports compared
+   * - ECO
+     -
+     - 199 cells added, 0 moved, 0 resized, 27 removed (goal at most 300);
+       frozen clock tree, ports, pins, pin order and outline: 0 changes
+   * - area
+     - 64,529 placed cells, 940,122 um2 of cells, 53.74% utilization
+     - 64,710 placed cells, 941,772 um2, 53.76%
+   * - cells
+     - 56,669 synthesized, 53,005 without buffers and ties, 5,556
+       registers
+     - 56,718 synthesized (the patched RTL), 5,557 registers
+
+Setup fell from +0.790 to +0.639 ns: the worst path is now an event port
+input, ``ev_data[32]``, which after its 6.5 ns of input delay passes a hold
+delay cell (``sg13g2_dlygate4sd3_1``, 1.270 ns at slow) ahead of its input
+buffer.
+Hold rose from +0.045 to +0.086 ns at the fast corner; ``scan_in[3]`` is no
+longer among the worst.
+
+This run's base is the netlist and layout freeze (README, Freeze).

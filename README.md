@@ -12,8 +12,9 @@ APB on `pclk`.
 ![routed layout](runs/layout.png)
 
 The picture is the cell density of the base's routed database from the
-fifth whole run (commit 593a478), written by `make layout-png`
-(`scripts/layout_png.py`); `runs/layout_eco.png` is the ECO revision's.
+sixth whole run (commit 77b5782), written by `make layout-png`
+(`scripts/layout_png.py`); `runs/layout_eco.png` is the ECO revision's
+from the same run.
 
 The block comes in two revisions. The base keeps signed bins that saturate
 both ways. The ECO revision, made as an ECO on the base's final database,
@@ -26,80 +27,60 @@ design review is in `doc/design_review.rst`.
 
 ## Status
 
-Both revisions have `SIGNOFF PASS`, and each misses one own target, so
-neither is signed off at the current commit.
+Both revisions are signed off at commit 77b5782. The sixth whole run
+(`make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of that
+commit, empty build folder and HOME, 5,614 s, exit 0) gave
 
-* **Base**: the fifth whole run (`make signoff THREADS=8
-  SIGNOFF_FLAGS=--record` on a fresh clone of commit 593a478, empty build
-  folder and HOME) gave `SIGNOFF PASS lmh-base: 29 passed; not applicable:
-  frozen, rebuilt, levels, faults, record`, DRC and LVS included. Every own
-  script passed except the SRAM clock lead, which is 1.003 to 1.019 ns for
-  banks 2 and 3 at the slow corner against 0.8 +- 0.2 ns (listed in
-  `signoff/pending`). Hold is +0.045 ns at the fast corner, short of the
-  0.05 ns margin wanted for the ECO.
-* **ECO revision**: in the fifth run its sign-off failed only electrical
-  (three nets at fanout 9). With that fixed (commit 06c191c, `flow/eco.tcl`
-  only), `make eco` on the fifth run's base database and `signoff run
-  signoff/lmh-eco.toml --record` gave `SIGNOFF PASS lmh-eco: 30 passed; not
-  applicable: rebuilt, levels, faults, record`, with the [frozen] table
-  (clock tree, ports, pins, pin order and outline unchanged) and 199 cells
-  added against the limit of 300. Its own scripts passed except the clock
-  lead, which it shares with the base. That run was not one `make
-  signoff` from a clean checkout (`runs/eco.rst`).
-* **Freeze**: the fifth run's base (commit 593a478, rebuilt unchanged by
-  `make` at later commits) is the candidate for the netlist and layout
-  freeze, and the ECO revision was built on it. It is not declared frozen
-  while the clock lead and hold margin stay open, since closing them
-  changes the base's tree.
-* **Release 1.0** is not made: no whole run has passed for both revisions,
-  and `signoff run --release` was not run.
+    SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Figures are from the fifth whole run (base) and from the ECO run on its
-database (`runs/whole_runs.rst`, `runs/eco.rst`); both are in
-`runs/signoff.csv`. There is one level, so flat timing is the level's own
-timing.
+with DRC and LVS in both, and every own script passed on both revisions
+(`runs/whole_runs.rst`). The figures below are from that run and are the
+ones in `runs/signoff.csv`. There is one level, so flat timing is the
+level's own timing.
 
-| target | specification | base (593a478) | ECO revision (06c191c) |
+| target | specification | base (77b5782) | ECO revision (77b5782) |
 |---|---|---|---|
 | throughput | one event a cycle | 100 accepted events per 100 cycles | same |
-| bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (12 runs with `test=floor`); 100%; 29 of 30 and 20 of 20 |
+| bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (with `test=floor`); 100%; 29 of 30 and 20 of 20 |
 | gate-level bench | pass | pass | pass |
-| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,384 placed | 199 added, 27 removed, none moved (limit 300) |
-| clk_core setup, slow, OCV | met at 10 ns | +0.790 ns func, +1.871 ns shift | +0.770 ns func, +1.948 ns shift |
-| hold, every corner and mode | met | +0.045 ns (fast, `scan_in[3]`) | +0.044 ns (fast, `scan_in[3]`) |
-| bank loop | one cycle, no exception | met (`make check-loop`) | met (`make check-loop-eco`) |
-| clocks | skew, slew, port registers | pass: skew 0.769 ns, port skew 0.181 ns, clock slew 74 ps | pass: skew 0.769 ns, port skew 0.183 ns, clock slew 76 ps; tree unchanged ([frozen]) |
-| SRAM clock lead | about 0.8 ns | 0.777 to 1.019 ns (slow): own check fails above 1.0 | same tree |
-| outline | 3:2 at 53%, die 3021.60 x 2014.40 um | met, 53.70% | met, 53.73%; ports, pins and pin order unchanged |
-| static IR drop | 3% per rail | 0.066% at the chip's feed points | 0.066% |
-| power | | 161.4 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.3 mW (80.9 mW SRAMs, 25.2 mW clock) |
-| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,809 instances) | clean (0 markers; LVS 269,952 instances) |
+| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) |
+| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift |
+| hold, every corner and mode | met | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns |
+| bank loop | one cycle, no exception | met, +1.840 ns at slow (`make check-loop`) | met (`make check-loop-eco`) |
+| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) |
+| SRAM clock lead | about 0.8 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns |
+| outline | 3:2 at 53%, die 3021.60 x 2014.40 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged |
+| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% |
+| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) |
+| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) |
 | electrical | slew, capacitance, fanout | pass | pass |
 | equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL |
+
+**Freeze.** The netlist and layout freeze is the sixth whole run at commit
+77b5782. The ECO revision starts from that run's final base database,
+which `make` rebuilds from the frozen RTL and scripts; a later change to
+the base needs a reason from a report, a review or a failing test, written
+in `runs/`.
+
+**Release 1.0** is made from this tree by `signoff run --release` on both
+configurations, whose recorded figures must lie within 2% of
+`runs/signoff.csv`; the release note (`RELEASE.md`) names the release
+commit once those runs have passed.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI
 for both revisions; the Murphi models; the constraints of both modes; the
 flow from synthesis to GDS at the frozen outline with scan stitching, clock
 nets held to 8 loads, the SRAM clock lead, buffers at every SRAM signal pin
-and antenna repair; the SRAM enables held in scan shift; the ECO revision's
-patches, synthesis, layout stage and sign-off configuration; `make signoff`
-for both revisions from a clean checkout; the hand-off views (`make views`)
-and the event-pin table.
+and antenna repair; the SRAM enables held in scan shift; hold of at least
+0.05 ns at every corner for the ECO; the ECO revision's patches, synthesis,
+layout stage and sign-off configuration; `make signoff` for both revisions
+from a clean checkout; the hand-off views (`make views`) and the event-pin
+table.
 
-Open:
-
-* The SRAM clock lead of banks 2 and 3 (1.019 ns at slow, 0.019 ns over the
-  own script's bound). The flow tunes each group's lead on global-route
-  estimates, and the routed branch came out 0.15 ns longer. A flow run
-  with the tuning's tolerance at 0.05 ns passed the script (0.769 to 0.979
-  ns on the flow's extraction); it is not committed, since it changes the
-  base's tree (`runs/closure.rst`).
-* Hold margin: +0.045 ns at `scan_in[3]` and +0.049 ns on one register path
-  at the fast corner, against the 0.05 ns wanted before the ECO. Two
-  attempts are recorded in `runs/closure.rst`, with the next one named.
-* The netlist and layout freeze, one whole run that passes for both
-  revisions, and release 1.0.
+Open: nothing of the specification's targets. `signoff/pending` is gone,
+since no item is pending.
 
 Known weaknesses:
 
@@ -125,12 +106,24 @@ Known weaknesses:
   shift run avoids it by shifting the captured state back in; a scan test
   that does not can write a table word or a bin, so software reloads the
   tables and clears the bins after test.
-* The coordinate tables' 40 um channel is the routing hot spot; the global
-  router needed low layer adjustments (Metal3 0.3) to clear it.
+* The channel between the coordinate tables (now 50 um) is the routing
+  hot spot; the global router needs low layer adjustments (Metal3 0.3) and
+  extra iterations to clear it.
+* The route stage's hold repair puts a delay cell on some input port paths:
+  the worst setup path is now `ev_data[32]`, +0.639 ns at slow, with a
+  1.270 ns hold cell ahead of its input buffer.
 * The flow's own final timing report, with all three corners loaded and the
   nominal extraction, reads hold a little worse than sign-off (for example
   -0.023 ns against +0.010 ns on the first whole run); sign-off's figure,
   one corner at a time, is the one that counts.
+* The ECO stage puts the flag register on the nearest ungated leaf with
+  at least 20 ps of slew headroom at every corner (30.8 ps left), not on
+  the leaf with the most headroom (94.3 ps, 16 um further).
+* `make signoff` runs the two sign-off runs side by side, which takes most
+  of the machine's 47 GB; with a third sign-off run on the machine, one was
+  killed by the memory limit.
+* `tests/scan/sram_macros.sv` repeats its port logic for the two SRAM
+  models.
 * The static drop is far below its limit (under 0.1%) because the block's
   TopMetal1 straps are fed every 100.8 um; the chip's own drop adds to it.
 
