@@ -81,6 +81,14 @@ at each crossing of a strap of the same net (``signoff/lmh.feed.toml``,
 written by ``make feed-points``). The drop limit of 3% per rail applies to
 the block alone; the chip's own grid drop comes on top.
 
+Fill
+----
+
+The block's rows hold filler cells only; its GDS has no metal or active
+density fill, and the block's DRC did not check density. The chip adds
+density fill over the block as over the rest of the die and checks it at
+assembly.
+
 Hand-off views
 --------------
 

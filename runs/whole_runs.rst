@@ -358,3 +358,19 @@ Hold rose from +0.045 to +0.086 ns at the fast corner; ``scan_in[3]`` is no
 longer among the worst.
 
 This run's base is the netlist and layout freeze (README, Freeze).
+
+In the same build folder, at commit 76f809e (this run's records, no change
+to RTL, constraints, flow or scripts), ``make views`` wrote both
+revisions' views (exit 0, 255 s), and ``signoff run CONFIG --release
+--out build/signoff-release/NAME`` for each configuration, side by side,
+gave::
+
+   SIGNOFF PASS lmh-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lmh-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+in 844 and 885 s. The record check compared 19 and 20 figures with
+``runs/signoff.csv``, all within 2%. In a release of over 10,000 cells the
+command leaves the kit's extra DRC rules out (its note says so): the
+release runs' deck ran 590 rules, the whole run's 862 with the extra ones.
+Both notes say that density was not checked; the block has filler cells
+and no metal or active fill (Known weaknesses in the README).

@@ -63,10 +63,11 @@ which `make` rebuilds from the frozen RTL and scripts; a later change to
 the base needs a reason from a report, a review or a failing test, written
 in `runs/`.
 
-**Release 1.0** is made from this tree by `signoff run --release` on both
-configurations, whose recorded figures must lie within 2% of
-`runs/signoff.csv`; the release note (`RELEASE.md`) names the release
-commit once those runs have passed.
+**Release 1.0** is commit 76f809e, tagged `v1.0`: at that commit
+`signoff run --release` passed for both configurations (`SIGNOFF PASS
+lmh-base: 30 passed`, `SIGNOFF PASS lmh-eco: 31 passed`, the record check
+within 2% of `runs/signoff.csv`), and `make views` wrote both revisions'
+views. The release note is `RELEASE.md`.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI
@@ -124,6 +125,9 @@ Known weaknesses:
   killed by the memory limit.
 * `tests/scan/sram_macros.sv` repeats its port logic for the two SRAM
   models.
+* Sign-off's DRC notes that density was not checked. The block has filler
+  cells and no metal or active fill; density fill is left to the chip's
+  assembly, and nothing here has checked it.
 * The static drop is far below its limit (under 0.1%) because the block's
   TopMetal1 straps are fed every 100.8 um; the chip's own drop adds to it.
 

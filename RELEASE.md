@@ -1,0 +1,70 @@
+# lmh release 1.0
+
+Release commit: **76f809e** (tag `v1.0`).
+
+Release 1.0 of the list-mode sinogram histogrammer holds two revisions of
+the block, both signed off with the installed `signoff` command:
+
+* **base** (`signoff/lmh.toml`, name `lmh-base`): signed bins that
+  saturate both ways.
+* **ECO revision** (`signoff/lmh-eco.toml`, name `lmh-eco`): the
+  floor-at-zero change, made as an ECO on the base's final database. Any
+  bin that a delayed update would take below zero is held at zero, and the
+  sticky `STATUS[3]` (`floored`) is set.
+
+## How it was signed off
+
+* The sixth whole run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
+  a fresh clone of commit 77b5782 with an empty build folder and an empty
+  HOME, built both revisions from RTL to GDS and gave `SIGNOFF PASS
+  lmh-base: 29 passed` and `SIGNOFF PASS lmh-eco: 30 passed`, DRC and LVS
+  included, with every own script passing on both (5,614 s, exit 0). Its
+  figures are in `runs/signoff.csv`.
+* At the release commit, in the same build folder, `signoff run
+  signoff/lmh.toml --release` and `signoff run signoff/lmh-eco.toml
+  --release` gave
+
+      SIGNOFF PASS lmh-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS lmh-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+  with the record check comparing the
+  run's figures with `runs/signoff.csv` (within 2%).
+* The release commit differs from 77b5782 only in the run records, the
+  README, the design review table and the removal of the empty pending
+  list; no RTL, constraint, flow or script changed.
+* `make views` in that build folder wrote both revisions' hand-off views
+  (exit 0; three Liberty models, three SPEF files, two SDC files, LEF, netlist and GDS for each).
+
+## Figures (sixth whole run)
+
+| item | base | ECO revision |
+|---|---|---|
+| setup, slow | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift |
+| hold, fast | +0.086 ns | +0.086 ns |
+| clock skew, port skew, clock slew | 0.761 ns, 0.173 ns, 74 ps | 0.764 ns, 0.173 ns, 74 ps |
+| SRAM clock lead, slow | 0.773 to 0.976 ns | 0.774 to 0.976 ns |
+| power on the workload | 161.5 mW | 160.4 mW |
+| static IR drop | 0.061% | 0.061% |
+| DRC, LVS | 0 markers, clean | 0 markers, clean |
+| cells | 56,669 synthesized, 64,529 placed | 199 added, 27 removed, 0 moved |
+| die | 3021.60 x 2014.40 um, 53.74% | same outline, 53.76% |
+
+## What the release holds
+
+* RTL (`rtl/`), the ECO patches (`eco/`), the reference model and bench,
+  the Murphi models, the constraints of both modes, the flow and the
+  own scripts; `make signoff` rebuilds and signs off both revisions.
+* The hand-off views are build results, not committed: `make views` after
+  `make signoff` writes, for each revision, GDS, abstract LEF, a Liberty
+  model for each corner, a SPEF for each corner, the netlist and an SDC for
+  each mode (integration notes, Hand-off views).
+* The event-pin table for the chip top (`doc/event_pins.rst`, integration
+  notes).
+
+## Known weaknesses
+
+The README lists them: one mutant survivor that needs a reset shorter than
+the specified minimum, the rtl check's random part, the first capture edge
+after scan shift, the routing hot spot between the coordinate tables, a
+hold delay cell on the worst setup path (`ev_data[32]`), and the memory
+that two side-by-side sign-off runs take.
