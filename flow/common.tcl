@@ -1,6 +1,11 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
-source $flow_dir/layout_settings.tcl
+# A derivative layout names its own settings file, which reads the base's and sets what differs.
+if {[info exists ::env(LMH_LAYOUT_SETTINGS)] && $::env(LMH_LAYOUT_SETTINGS) ne ""} {
+  source $::env(LMH_LAYOUT_SETTINGS)
+} else {
+  source $flow_dir/layout_settings.tcl
+}
 
 set_thread_count $::env(THREADS)
 set build_dir $::env(LMH_BUILD)

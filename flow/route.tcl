@@ -50,7 +50,8 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement -max_displacement {500 500}
 check_placement -verbose
-if {[catch {global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair.rpt} message]} {
+# The incremental route after the repair is where a floorplan is judged, so it reports its congestion iterations.
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair.rpt -verbose} message]} {
   save_checkpoint 7_global_route-failed.odb
   error "incremental global route: $message"
 }

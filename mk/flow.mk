@@ -3,9 +3,15 @@ THREADS ?= 8
 LMH_BUILD ?= build/lmh
 LMH_TOP_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LMH_RTL ?= $(if $(LMH_TOP_FILES),$(LMH_TOP_FILES),$(sort $(wildcard rtl/*.sv)))
-LMH_OPENROAD = LMH_BUILD=$(LMH_BUILD) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
+# A derivative layout names its own settings file (flow/common.tcl); the base leaves it empty.
+LMH_LAYOUT_SETTINGS ?=
+LMH_FEED_FILE ?= signoff/lmh.feed.toml
+LMH_FEED_PREFIX ?=
+LMH_CHECK_SETTINGS ?=
+LMH_OPENROAD = LMH_BUILD=$(LMH_BUILD) LMH_LAYOUT_SETTINGS=$(LMH_LAYOUT_SETTINGS) LMH_CHECK_SETTINGS=$(LMH_CHECK_SETTINGS) \
+  THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
 LMH_SDC := flow/lmh_func.sdc flow/lmh_shift.sdc
-LMH_COMMON := flow/settings.tcl flow/layout_settings.tcl flow/common.tcl $(LMH_SDC)
+LMH_COMMON := flow/settings.tcl flow/layout_settings.tcl flow/common.tcl $(LMH_SDC) $(LMH_LAYOUT_SETTINGS)
 
 # A constraint that names nothing shows only as an STA warning, so every stage log is searched for one.
 define lmh_log_check
@@ -107,6 +113,27 @@ check-floorplan-case: $(LMH_BUILD)/5_place.odb
 	  { echo "check_floorplan failed, but not on the orientation"; exit 1; }
 	@echo "check_floorplan fails on a flipped bank, as it must"
 
+# A derivative's cases grow the die past its slot, and the floorplan and layout checks must name the slot.
+# Run the case on the database $(1) with the check $(2), named $(3).
+define lmh_slot_case
+	@mkdir -p $(LMH_BUILD)/cases
+	LMH_CASE_IN=$(1) LMH_CASE_OUT=$(LMH_BUILD)/cases/die_over_slot_$(3).odb \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/case_die_over_slot_$(3).log tests/cases/die_over_slot.tcl
+	@if CHECK_DB=$(LMH_BUILD)/cases/die_over_slot_$(3).odb \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_$(3)_over_slot.log scripts/$(2); then \
+	  echo "$(2) passed a die over the slot"; exit 1; fi
+	@grep -q 'FAIL slot' $(LMH_BUILD)/logs/check_$(3)_over_slot.log || \
+	  { echo "$(2) failed, but not on the slot"; exit 1; }
+	@echo "$(2) fails on a die over the slot, as it must"
+endef
+
+.PHONY: check-floorplan-slot-case check-layout-slot-case
+check-floorplan-slot-case: $(LMH_BUILD)/5_place.odb
+	$(call lmh_slot_case,$(LMH_BUILD)/5_place.odb,check_floorplan.tcl,floorplan)
+
+check-layout-slot-case: $(LMH_BUILD)/8_final.odb
+	$(call lmh_slot_case,$(LMH_BUILD)/8_final.odb,check_layout.tcl,layout)
+
 # ROUTED DESIGN CHECKS
 .PHONY: check-clock-lead check-clock-lead-case check-layout check-layout-case check-loop check-loop-case
 check-clock-lead: $(LMH_BUILD)/8_final.odb
@@ -161,16 +188,16 @@ layout-png: $(LMH_BUILD)/8_final.odb
 # The static drop is judged with the chip's feed points on the block's straps (integration notes, Power).
 # feed-points writes the committed list from the grid; check-feed-points fails when the grid has moved.
 feed-points: $(LMH_BUILD)/4_pdn.odb
-	FEED_DB=$(LMH_BUILD)/4_pdn.odb FEED_OUT=signoff/lmh.feed.toml $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/feed_points.log scripts/feed_points.tcl
+	FEED_PREFIX=$(LMH_FEED_PREFIX) FEED_DB=$(LMH_BUILD)/4_pdn.odb FEED_OUT=$(LMH_FEED_FILE) $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/feed_points.log scripts/feed_points.tcl
 
 check-feed-points: $(LMH_BUILD)/4_pdn.odb
-	FEED_DB=$(LMH_BUILD)/4_pdn.odb FEED_OUT=$(LMH_BUILD)/lmh.feed.toml $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_feed_points.log scripts/feed_points.tcl
-	cmp $(LMH_BUILD)/lmh.feed.toml signoff/lmh.feed.toml || { echo "signoff/lmh.feed.toml is not the grid's: run make feed-points"; exit 1; }
+	FEED_PREFIX=$(LMH_FEED_PREFIX) FEED_DB=$(LMH_BUILD)/4_pdn.odb FEED_OUT=$(LMH_BUILD)/lmh.feed.toml $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_feed_points.log scripts/feed_points.tcl
+	cmp $(LMH_BUILD)/lmh.feed.toml $(LMH_FEED_FILE) || { echo "$(LMH_FEED_FILE) is not the grid's: run make feed-points"; exit 1; }
 
 # The case compares the grid's list with a copy in which one point has moved, and the comparison must fail.
 check-feed-points-case: $(LMH_BUILD)/4_pdn.odb
 	@mkdir -p $(LMH_BUILD)/cases
-	FEED_DB=$(LMH_BUILD)/4_pdn.odb FEED_OUT=$(LMH_BUILD)/lmh.feed.toml $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_feed_points.log scripts/feed_points.tcl
+	FEED_PREFIX=$(LMH_FEED_PREFIX) FEED_DB=$(LMH_BUILD)/4_pdn.odb FEED_OUT=$(LMH_BUILD)/lmh.feed.toml $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_feed_points.log scripts/feed_points.tcl
 	sed -f tests/cases/feed_point_moved.sed $(LMH_BUILD)/lmh.feed.toml > $(LMH_BUILD)/cases/lmh.feed.toml
 	if cmp $(LMH_BUILD)/lmh.feed.toml $(LMH_BUILD)/cases/lmh.feed.toml; then echo "CASE check-feed-points: a moved point was not seen"; exit 1; \
 	else echo "CASE check-feed-points: the moved point fails the comparison, as it must"; fi

@@ -17,37 +17,52 @@ LMH_VIEWS_ECO_DB ?= build/lmh-eco/9_eco.odb
 LMH_VIEWS_ECO_GDS ?= build/lmh-eco/9_eco.gds
 LMH_VIEWS_ECO_NETLIST ?= build/lmh-eco/9_eco.v
 LMH_VIEWS_ECO_PARASITICS ?= build/signoff/lmh-eco/parasitics
+LMH_VIEWS_COMPACT_DB ?= build/lmh-compact/8_final.odb
+LMH_VIEWS_COMPACT_GDS ?= build/lmh-compact/8_final.gds
+LMH_VIEWS_COMPACT_NETLIST ?= build/lmh-compact/8_final.v
+LMH_VIEWS_COMPACT_PARASITICS ?= build/signoff/lmh-compact/parasitics
 
 views-inputs-base views-base: VIEW_REVISION = base
 views-inputs-base views-base: VIEW_DB = $(LMH_VIEWS_BASE_DB)
 views-inputs-base views-base: VIEW_GDS = $(LMH_VIEWS_BASE_GDS)
 views-inputs-base views-base: VIEW_NETLIST = $(LMH_VIEWS_BASE_NETLIST)
 views-inputs-base views-base: VIEW_PARASITICS = $(LMH_VIEWS_BASE_PARASITICS)
+views-inputs-base views-base: VIEW_PIN_TABLE = doc/event_pins.rst
 views-inputs-eco views-eco: VIEW_REVISION = eco
 views-inputs-eco views-eco: VIEW_DB = $(LMH_VIEWS_ECO_DB)
 views-inputs-eco views-eco: VIEW_GDS = $(LMH_VIEWS_ECO_GDS)
 views-inputs-eco views-eco: VIEW_NETLIST = $(LMH_VIEWS_ECO_NETLIST)
 views-inputs-eco views-eco: VIEW_PARASITICS = $(LMH_VIEWS_ECO_PARASITICS)
+views-inputs-eco views-eco: VIEW_PIN_TABLE = doc/event_pins.rst
+views-inputs-compact views-compact: VIEW_REVISION = compact
+views-inputs-compact views-compact: VIEW_DB = $(LMH_VIEWS_COMPACT_DB)
+views-inputs-compact views-compact: VIEW_GDS = $(LMH_VIEWS_COMPACT_GDS)
+views-inputs-compact views-compact: VIEW_NETLIST = $(LMH_VIEWS_COMPACT_NETLIST)
+views-inputs-compact views-compact: VIEW_PARASITICS = $(LMH_VIEWS_COMPACT_PARASITICS)
+views-inputs-compact views-compact: VIEW_PIN_TABLE = doc/event_pins_compact.rst
+views-inputs-compact views-compact: VIEW_PIN_PREFIX = compact-
 
 # HAND-OFF VIEWS
-# Written after a whole sign-off run of each revision, and nothing is rebuilt. The inputs of both revisions are
+# Written after a whole sign-off run of each revision, and nothing is rebuilt. The inputs of every revision are
 # looked for before the first session starts, so that a missing one stops make views at once.
-.PHONY: views views-base views-eco views-inputs-base views-inputs-eco
-views: views-inputs-base views-inputs-eco views-base views-eco
+.PHONY: views views-base views-eco views-compact views-inputs-base views-inputs-eco views-inputs-compact
+views: views-inputs-base views-inputs-eco views-inputs-compact views-base views-eco views-compact
 
-views-inputs-base views-inputs-eco:
+views-inputs-base views-inputs-eco views-inputs-compact:
 	@missing=0; \
 	for input in $(VIEW_DB) $(VIEW_GDS) $(VIEW_NETLIST) $(addprefix $(VIEW_PARASITICS)/,$(LMH_VIEWS_SPEFS)); do \
 	  test -f $$input || { echo "views: no $$input for the $(VIEW_REVISION) revision"; missing=1; }; \
 	done; \
 	test $$missing = 0 || { echo "views: the $(VIEW_REVISION) revision needs its database, GDS, netlist and sign-off extraction"; exit 1; }
 
-# A revision's pins must match the committed event pin table before its views are written.
+# A revision's pins must match its committed event pin table before its views are written.
 # The views go to a folder of their own first, so that a failed run never leaves a mixed set behind.
 views-base: views-inputs-base
 views-eco: views-inputs-eco
-views-base views-eco:
-	@$(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(VIEW_DB)
+views-compact: views-inputs-compact
+views-base views-eco views-compact:
+	@$(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(VIEW_DB) LMH_PIN_TABLE=$(VIEW_PIN_TABLE) \
+	  LMH_PIN_PREFIX=$(VIEW_PIN_PREFIX)
 	rm -rf $(LMH_VIEWS)/$(VIEW_REVISION).partial
 	mkdir -p $(LMH_VIEWS)/$(VIEW_REVISION).partial $(LMH_VIEWS)/logs
 	grep -v '^set_driving_cell' flow/lmh_func.sdc > $(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc
@@ -74,20 +89,21 @@ views-base views-eco:
 # pin-order writes the committed table that the integration notes include, and check-pin-order fails when
 # a database's event pins differ from it. LMH_PIN_DB names another database, such as the ECO revision's.
 LMH_PIN_DB ?= $(LMH_BUILD)/8_final.odb
-LMH_PIN_TABLE := doc/event_pins.rst
-LMH_PIN_CHECK := $(LMH_VIEWS)/pin_order/$(basename $(notdir $(LMH_PIN_DB)))
+LMH_PIN_TABLE ?= doc/event_pins.rst
+LMH_PIN_PREFIX ?=
+LMH_PIN_CHECK = $(LMH_VIEWS)/pin_order/$(subst /,_,$(basename $(LMH_PIN_DB)))
 
 .PHONY: pin-order check-pin-order check-pin-order-case
 pin-order:
 	@test -f $(LMH_PIN_DB) || { echo "pin-order: no $(LMH_PIN_DB)"; exit 1; }
 	@mkdir -p $(LMH_VIEWS)/logs
-	PIN_ORDER_DB=$(LMH_PIN_DB) PIN_ORDER_OUT=$(LMH_PIN_TABLE) \
+	PIN_ORDER_DB=$(LMH_PIN_DB) PIN_ORDER_OUT=$(LMH_PIN_TABLE) PIN_ORDER_PREFIX=$(LMH_PIN_PREFIX) \
 	  $(LMH_VIEWS_OPENROAD) -log $(LMH_VIEWS)/logs/pin_order.log scripts/pin_order.tcl
 
 check-pin-order:
 	@test -f $(LMH_PIN_DB) || { echo "check-pin-order: no $(LMH_PIN_DB)"; exit 1; }
 	@mkdir -p $(LMH_VIEWS)/pin_order
-	PIN_ORDER_DB=$(LMH_PIN_DB) PIN_ORDER_OUT=$(LMH_PIN_CHECK).rst \
+	PIN_ORDER_DB=$(LMH_PIN_DB) PIN_ORDER_OUT=$(LMH_PIN_CHECK).rst PIN_ORDER_PREFIX=$(LMH_PIN_PREFIX) \
 	  $(LMH_VIEWS_OPENROAD) -log $(LMH_PIN_CHECK).log scripts/pin_order.tcl
 	@diff $(LMH_PIN_TABLE) $(LMH_PIN_CHECK).rst || \
 	  { echo "check-pin-order: $(LMH_PIN_TABLE) is not the event pin order of $(LMH_PIN_DB)"; exit 1; }

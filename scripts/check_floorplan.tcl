@@ -1,5 +1,14 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
-source [file join [file dirname [info script]] .. flow layout_settings.tcl]
+# A derivative's layout settings (LMH_LAYOUT_SETTINGS) set check_slot, and its check settings
+# (LMH_CHECK_SETTINGS) its own first placed utilization.
+if {[info exists ::env(LMH_LAYOUT_SETTINGS)] && $::env(LMH_LAYOUT_SETTINGS) ne ""} {
+  source $::env(LMH_LAYOUT_SETTINGS)
+} else {
+  source [file join [file dirname [info script]] .. flow layout_settings.tcl]
+}
+if {[info exists ::env(LMH_CHECK_SETTINGS)] && $::env(LMH_CHECK_SETTINGS) ne ""} {
+  source $::env(LMH_CHECK_SETTINGS)
+}
 
 # SPECIFICATION
 set spec_utilization 0.53
@@ -8,6 +17,9 @@ set spec_gap 10.0
 set spec_corridor 60.0
 set spec_row_end 10.0
 set placed_utilization_range {0.45 0.55}  ;# before the clock tree and timing repair
+if {[info exists check_placed_utilization]} {
+  set placed_utilization_range [list [expr {$check_placed_utilization - 0.02}] [expr {$check_placed_utilization + 0.02}]]
+}
 set spec_top_layer Metal5
 
 set failures 0
@@ -38,15 +50,27 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set core_middle [expr {($core_y0 + $core_y1) / 2}]
 
 # SETTINGS
-result settings [expr {$target_utilization == $spec_utilization && $die_aspect == $spec_aspect \
-  && $bank_gap == $spec_gap && $corridor == $spec_corridor}] \
-  "utilization $target_utilization, aspect $die_aspect, gap $bank_gap um, corridor $corridor um"
+if {[info exists check_slot]} {
+  result settings [expr {$bank_gap == $spec_gap && $corridor == $spec_corridor}] \
+    "outline from the slot [join $check_slot { x }] um, gap $bank_gap um, corridor $corridor um"
+} else {
+  result settings [expr {$target_utilization == $spec_utilization && $die_aspect == $spec_aspect \
+    && $bank_gap == $spec_gap && $corridor == $spec_corridor}] \
+    "utilization $target_utilization, aspect $die_aspect, gap $bank_gap um, corridor $corridor um"
+}
 result settings [expr {[lindex [split $routing_layers -] end] eq $spec_top_layer}] "signal layers $routing_layers"
 
 # OUTLINE
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-result aspect [expr {abs($aspect - $spec_aspect) < 1e-4}] [format "die %.2f x %.2f um, %.4f" \
-  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect]
+if {[info exists check_slot]} {
+  lassign $check_slot slot_width slot_height
+  result slot [expr {$die_x1 - $die_x0 <= $slot_width && $die_y1 - $die_y0 <= $slot_height}] \
+    [format "die %.2f x %.2f um, slot %.2f x %.2f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+    $slot_width $slot_height]
+} else {
+  result aspect [expr {abs($aspect - $spec_aspect) < 1e-4}] [format "die %.2f x %.2f um, %.4f" \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect]
+}
 
 set cell_area 0.0
 set macro_area 0.0

@@ -1,10 +1,21 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+# A derivative's layout settings (LMH_LAYOUT_SETTINGS) set check_slot, and its check settings
+# (LMH_CHECK_SETTINGS) its own first routed utilization.
+if {[info exists ::env(LMH_LAYOUT_SETTINGS)] && $::env(LMH_LAYOUT_SETTINGS) ne ""} {
+  source $::env(LMH_LAYOUT_SETTINGS)
+}
+if {[info exists ::env(LMH_CHECK_SETTINGS)] && $::env(LMH_CHECK_SETTINGS) ne ""} {
+  source $::env(LMH_CHECK_SETTINGS)
+}
 
 # SPECIFICATION
 set spec_utilization 53.0
 set utilization_tolerance 2.0  ;# percentage points, on the routed design
 set spec_aspect 1.5
 set spec_top_layer Metal5
+if {[info exists check_routed_utilization]} {
+  set spec_utilization $check_routed_utilization
+}
 
 set failures 0
 proc result {item ok message} {
@@ -28,8 +39,14 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
-result aspect [expr {abs($aspect - $spec_aspect) < 1e-3}] [format "die %.2f x %.2f um, %.4f, wanted %.1f" \
-  $die_width $die_height $aspect $spec_aspect]
+if {[info exists check_slot]} {
+  lassign $check_slot slot_width slot_height
+  result slot [expr {$die_width <= $slot_width && $die_height <= $slot_height}] \
+    [format "die %.2f x %.2f um, slot %.2f x %.2f um" $die_width $die_height $slot_width $slot_height]
+} else {
+  result aspect [expr {abs($aspect - $spec_aspect) < 1e-3}] [format "die %.2f x %.2f um, %.4f, wanted %.1f" \
+    $die_width $die_height $aspect $spec_aspect]
+}
 
 # UTILIZATION
 # Standard cells without fill, decap and taps, plus the macros, over the core.
@@ -51,7 +68,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {abs($utilization - $spec_utilization) <= $utilization_tolerance}] [format \
-  "(%.0f + %.0f) / %.0f um2 = %.2f%%, wanted %.0f +- %.0f%% (%d fill cells left out)" \
+  "(%.0f + %.0f) / %.0f um2 = %.2f%%, wanted %.1f +- %.0f%% (%d fill cells left out)" \
   $cell_area $macro_area $core_area $utilization $spec_utilization $utilization_tolerance $fill_count]
 
 # PIN SIDES AND ORDER

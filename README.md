@@ -63,7 +63,7 @@ which `make` rebuilds from the frozen RTL and scripts; a later change to
 the base needs a reason from a report, a review or a failing test, written
 in `runs/`.
 
-**Release 1.0** is commit 76f809e, tagged `v1.0`: at that commit
+**Release 1.0** is commit 76f809e (no tag has landed): at that commit
 `signoff run --release` passed for both configurations (`SIGNOFF PASS
 lmh-base: 30 passed`, `SIGNOFF PASS lmh-eco: 31 passed`, the record check
 within 2% of `runs/signoff.csv`), and `make views` wrote both revisions'

@@ -1,6 +1,6 @@
 # lmh release 1.0
 
-Release commit: **76f809e** (tag `v1.0`).
+Release commit: **76f809e**. No tag has landed; the release is named by its commit.
 
 Release 1.0 of the list-mode sinogram histogrammer holds two revisions of
 the block, both signed off with the installed `signoff` command:
@@ -34,6 +34,23 @@ the block, both signed off with the installed `signoff` command:
   list; no RTL, constraint, flow or script changed.
 * `make views` in that build folder wrote both revisions' hand-off views
   (exit 0; three Liberty models, three SPEF files, two SDC files, LEF, netlist and GDS for each).
+
+## Locked files of release 1.0
+
+Release 1.0 was judged against this locked set. The lock has since gained
+the compact derivative's limits (`signoff/lmh-compact.limits.toml`), so a
+rerun of release 1.0 is judged against these files and hashes (SHA-256 at
+commit 76f809e), not against the present lock:
+
+| file | SHA-256 |
+|---|---|
+| `signoff/lmh.limits.toml` | `b09147d10aed4732ac565b4ca1fc8c67e3cd684a3758902c179712563a1a0410` |
+| `tb/lmh_tb.sv` | `c29d8431a832b5e49ce4d928018c352b1e38027634e4ea42897092aa73259e72` |
+| `eco/tb.patch` | `47affd6087942e601807d730d6077beda8daab3f6cff6101c88322e48995b5b4` |
+| `eco/tests.txt` | `c74a4ce9532c5ed01642194dd7c70dcb51fd3952d50f8f0ac2437c57edd3cc5e` |
+
+`git show 76f809e:FILE | sha256sum` gives each hash. All four are unchanged
+at later commits.
 
 ## Figures (sixth whole run)
 
