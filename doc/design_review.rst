@@ -118,3 +118,34 @@ The landed base was read again before the ECO, as a block owner would: RTL, cons
      - medium
      - The interface description gives the read point: STATUS with busy and drained both 1, before the last readout word is taken.
      - test=floor (STATUS read at the first word and with only the last word left)
+
+The compact derivative's plan was reviewed before its first run: the requirements, the plan with its compact derivative section, the earlier reviews, and the project's floorplan, settings, own scripts and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 21. The outline goal bounded die area alone, so a die 3,000 x 1,450 um or one of 6,000 sites (2,900.16 um wide) would pass, while the own floorplan and layout checks still wanted 53% and 3:2 from the base's settings.
+     - medium
+     - The derivative's limits bound die width (2,900 um) and height (1,500 um) too. Its floorplan and layout checks read its own layout settings (the slot) and check settings (its first placed and routed utilization, 73.6% and 75.61%, within 2 points). The base's checks are unchanged and the base's floorplan check stays in CI.
+     - sign-off goals die_width_um and die_height_um; make check-floorplan-compact, check-layout-compact; make compact-cases (a die 10.08 um over the slot fails both on the slot)
+   * - 22. The feed-point file, the event pin table and the layout picture had fixed paths, so the derivative would overwrite release 1.0's, and the base's IR drop would be judged at the derivative's feed points.
+     - high
+     - The derivative writes signoff/lmh-compact.feed.toml, doc/event_pins_compact.rst and runs/layout_compact.png (make compact-feed-points, compact-pin-order, compact-layout-png); the make variables LMH_FEED_FILE and LMH_PIN_TABLE choose them, and the base's defaults are release 1.0's files. The integration notes state the second chip's TopMetal2 grid.
+     - make check-feed-points and check-pin-order on the base, check-feed-points-compact and check-pin-order-compact, all in the same whole run (runs, Compact derivative)
+   * - 23. A third sign-off run beside release 1.0's two exceeds the machine's 47 GB.
+     - medium
+     - make signoff runs the derivative's flow beside the base's flow and the ECO stage, signs off the base and the ECO revision side by side, and the derivative alone after both have ended.
+     - the whole run's record (runs, Whole runs)
+   * - 24. Release 1.0 routed clean at placement and the first global route, and overflowed only at the route stage's incremental global route after hold repair; the band now has 58% of the base's height.
+     - medium
+     - The floorplan is judged at that incremental route, which now reports its congestion iterations, with the bar of no overflow and no more iterations than release 1.0 needed (none). The fallback was named before the first run: a wider channel between the tables. At the plan's 50 um the first global route overflowed by 2,015 over the tables; 100 um and 150 um both met the bar, and 100 um is kept.
+     - the route stage's congestion reports (runs, Compact derivative)
+   * - 25. Release 1.0's sign-off compares with the lock, which now also holds the derivative's limits, so a rerun at the release commit fails the lock check although its databases build.
+     - low
+     - The release note records release 1.0's four locked files with their SHA-256 hashes, and a rerun of release 1.0 is judged against that set.
+     - the release note, Locked files of release 1.0

@@ -181,3 +181,55 @@ differs in three ways:
 The ECO revision's views are used with its GDS, and the base's with the
 base's. The port timing of the two revisions is the same to within the
 figures in the README.
+
+Compact derivative
+------------------
+
+The compact derivative (``lmh-compact``) is a third revision of the block
+for the second chip's slot of at most 2,900 x 1,500 um. Its function is
+the ECO revision's (floor at zero, ``STATUS[3]``), and its ports, modes,
+budgets, scan chains, clocks and constraints are the same. It is laid out
+anew by the whole flow, so its placement, clock tree, scan order and
+routing are its own; only the pin edges and the grid's rule are shared with
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+   * - die
+     - 2,899.68 x 1,500.00 um
+   * - core
+     - 2,879.52 x 1,477.98 um (391 rows of 5,999 sites), 10.08 um inside
+       the west and east die edges, 11.34 um above the south edge and
+       10.68 um below the north edge
+   * - pins
+     - the edges, layers and order of Outline and pins (above): events
+       west, readout east, the rest north in the 60 um corridor between banks
+       1 and 2; the event pins' own table is below
+   * - supply
+     - TopMetal1 straps north to south, 4 um wide at a 75.6 um pitch, as in
+       release 1.0
+   * - chip grid
+     - the first chip's rule: TopMetal2 straps east to west, one VDD and one
+       VSS strap in every 100.8 um, the first VDD strap 50.4 um and the first
+       VSS strap 100.8 um above the block's south edge
+   * - feed points
+     - ``signoff/lmh-compact.feed.toml`` (``make compact-feed-points``),
+       590 VDD and 540 VSS crossings; the base's file is not used
+   * - views
+     - ``build/views/compact/`` (``make views-compact``), the same set of
+       files as Hand-off views (above)
+
+Use the derivative's views with its own GDS, and none of release 1.0's
+with it: its Liberty models, SPEF, LEF and netlist differ. The test
+program's chain lengths come from the derivative's netlist, since its scan
+order follows its own placement.
+
+The event pins are on the west die edge between the coordinate tables, at
+other heights than release 1.0's. ``make compact-pin-order`` writes the
+table from the derivative's routed database, and ``make
+check-pin-order-compact`` fails when the database differs from it.
+
+.. include:: event_pins_compact.rst

@@ -150,6 +150,42 @@ Runs
      - 0
      - 0 (DRC and LVS pass, both revisions)
      - 940,122 um2, 53.74%; ECO 199 cells added
+   * - compact derivative, tables 50 um apart
+     - 8933078 with the derivative's files
+     - first global route of the route stage
+     - not timed (the route stage stopped)
+     -
+     -
+     - 2,015 after 50 extra iterations (``GRT-0116``)
+     -
+     - 73.5% placed
+   * - compact derivative, tables 100 um apart
+     - 8933078 with the derivative's files
+     - GDS; dev sign-off all passed but the record check (no row yet)
+     - +0.057 (sign-off, slow)
+     - 0.000
+     - +0.075 (fast)
+     - 0 (6 extra iterations; none at the incremental route)
+     - 0 (DRC and LVS pass)
+     - 944,956 um2, 75.61%
+   * - compact derivative, tables 150 um apart
+     - 8933078 with the derivative's files
+     - GDS (flow only)
+     - +0.700 (flow, final)
+     - 0.000
+     - +0.038 (flow, final)
+     - 0 (4 extra iterations; none at the incremental route)
+     - 0 (router)
+     -
+   * - seventh whole run
+     - 1b9a615
+     - GDS and whole sign-off of all three revisions from a clean clone
+     - +0.639 base, +0.640 ECO, +0.057 compact (sign-off, slow)
+     - 0.000
+     - +0.086 base and ECO, +0.075 compact (fast)
+     - 0
+     - 0 (DRC and LVS pass, all three)
+     - base and ECO as the sixth run; compact 75.61%
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),
@@ -157,7 +193,8 @@ Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``whole_runs.rst`` (the whole sign-off runs from clean clones),
 ``closure.rst`` (the review of the landed base: clock tree, hold margin
 and the ECO trial), ``eco.rst`` (the ECO revision on the frozen base),
-``paths.rst`` (the worst paths of each mode), and
+``paths.rst`` (the worst paths of each mode), ``compact.rst`` (the
+compact derivative's outline, floorplan attempts and figures), and
 ``signoff.csv`` (the figures that the sign-off command's record check
 compares with; written by ``make signoff SIGNOFF_FLAGS=--record``, not by
 hand).

@@ -19,3 +19,16 @@ ECO revision, sixth whole run (commit 77b5782)::
    func hold fast_1p32V_m40C: slack +0.0856 ns, gen_bank[1].u_bank.access_value[20]_reg -> u_crossbar.gen_register[1].value[19]_reg (arrival 1.1742, required 1.0886)
    shift setup slow_1p08V_125C: slack +1.8330 ns, u_apb.address[2]_reg -> u_regs.coeff[0]_reg (arrival 7.6835, required 9.5165)
    shift hold fast_1p32V_m40C: slack +0.0856 ns, gen_bank[1].u_bank.access_value[20]_reg -> u_crossbar.gen_register[1].value[19]_reg (arrival 1.1742, required 1.0886)
+
+Compact derivative, seventh whole run (commit 1b9a615)::
+
+   func setup slow_1p08V_125C: slack +0.0567 ns, u_lookup.word_a[4]_reg -> u_transform_a.product[0][18]_reg (arrival 11.5907, required 11.6473)
+   func hold fast_1p32V_m40C: slack +0.0747 ns, gen_bank[0].u_bank.add_value[15]_reg -> gen_bank[2].u_bank.access_address[9]_reg (arrival 1.1604, required 1.0857)
+   shift setup slow_1p08V_125C: slack +1.0863 ns, u_apb.address[6]_reg -> u_regs.coeff[15]_reg (arrival 8.3811, required 9.4673)
+   shift hold fast_1p32V_m40C: slack +0.0747 ns, gen_bank[0].u_bank.add_value[15]_reg -> gen_bank[2].u_bank.access_address[9]_reg (arrival 1.1604, required 1.0857)
+
+The derivative's setup path leaves table A's word register with 1.21 ns of
+slew on 192.5 fF and reaches transform A's first partial product through a
+NAND2 of 0.97 ns; the hold path is a bank's add value into another bank's
+access address scan input, in a chain that the derivative's placement
+ordered.

@@ -16,6 +16,23 @@ lmh-base,setup_slack_ns,0.638906
 lmh-base,synth_cells,56669
 lmh-base,timed_endpoints,23068
 lmh-base,wire_length_um,3.39521e+06
+lmh-compact,bench_cycles,22431
+lmh-compact,bench_throughput_pct,100
+lmh-compact,bench_workload_end_ns,140667
+lmh-compact,bench_workload_start_ns,30664.5
+lmh-compact,cell_area_um2,944956
+lmh-compact,core_area_um2,4.25587e+06
+lmh-compact,die_area_um2,4.34952e+06
+lmh-compact,excepted_endpoints,2468
+lmh-compact,exceptions,15
+lmh-compact,hold_slack_ns,0.074716
+lmh-compact,max_delays_ns,10
+lmh-compact,period_ns,10
+lmh-compact,power_mw,161.096
+lmh-compact,setup_slack_ns,0.05666
+lmh-compact,synth_cells,56718
+lmh-compact,timed_endpoints,23070
+lmh-compact,wire_length_um,3.47935e+06
 lmh-eco,bench_cycles,22431
 lmh-eco,bench_throughput_pct,100
 lmh-eco,bench_workload_end_ns,140667

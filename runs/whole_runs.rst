@@ -374,3 +374,51 @@ command leaves the kit's extra DRC rules out (its note says so): the
 release runs' deck ran 590 rules, the whole run's 862 with the extra ones.
 Both notes say that density was not checked; the block has filler cells
 and no metal or active fill (Known weaknesses in the README).
+
+Seventh whole run (commit 1b9a615)
+----------------------------------
+
+The first run with all three revisions: the base, the ECO revision on the
+base's final database, and the compact derivative from the patched sources
+in its own build folder. The shared scripts changed only where a derivative
+names its own settings, feed-point file, pin table and check figures, and
+the route stage's incremental global route now reports its iterations. The
+base's and the ECO revision's final DEF files (``8_final.def``,
+``9_eco.def``) are byte for byte the sixth run's, and so are the base's
+``7_route`` database (a rerun of the route stage from the sixth run's tree
+database) and its ``4_pdn`` database, so release 1.0's layout is unchanged.
+The derivative's DEF is byte for byte that of its first routed layout at
+100 um between the tables (runs, Compact derivative).
+
+The derivative's flow ran beside the base's flow and the ECO stage
+(33 minutes to GDS, against 32 for the base; the ECO stage ended 46 minutes in, the pair of sign-off runs took 47 minutes and the derivative's alone 36, and the own scripts on all three 13), the two sign-off runs of the base and the ECO revision
+side by side, then the derivative's alone, then the own scripts on all
+three. ``make signoff`` ended after 8,475 s with exit 0.
+
+Verdicts::
+
+   SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own script passed on all three revisions: four-state, scan shift
+(eight chains, no SRAM enable in shift, the four table words kept), clock
+lead, layout, bank loop, feed points and pin order, and on the derivative
+its floorplan check too. The base's feed-point and pin-order checks passed
+against release 1.0's files in the same run. The clock lead::
+
+   INFO lead func slow: SRAM clock pins lead the registers by 0.773 to 0.976 ns, wanted 0.8 +- 0.2 ns   (base)
+   INFO lead func slow: SRAM clock pins lead the registers by 0.774 to 0.976 ns, wanted 0.8 +- 0.2 ns   (ECO)
+   INFO lead func slow: SRAM clock pins lead the registers by 0.659 to 0.827 ns, wanted 0.8 +- 0.2 ns   (compact)
+
+The figures of the base and the ECO revision are the sixth run's; the
+derivative's are in runs, Compact derivative, Against release 1.0.
+
+In the same build folder, ``make compact-cases`` made a copy of the
+derivative's placed and routed databases with the die 10.08 um taller than
+the slot, and both checks failed on it as they must (``FAIL slot: die
+2899.68 x 1510.08 um, slot 2900.00 x 1500.00 um``). The base's cases of the
+changed scripts failed as they must too: ``check-layout-case`` (a TopMetal2
+strap), ``check-pin-order-case`` (a moved event pin) and
+``check-feed-points-case`` (a moved feed point). ``make ci`` passed on a
+clean clone of this commit with an empty HOME (698 s, beside this run).

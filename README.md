@@ -12,14 +12,17 @@ APB on `pclk`.
 ![routed layout](runs/layout.png)
 
 The picture is the cell density of the base's routed database from the
-sixth whole run (commit 77b5782), written by `make layout-png`
-(`scripts/layout_png.py`); `runs/layout_eco.png` is the ECO revision's
-from the same run.
+seventh whole run (commit 1b9a615; the same layout as the sixth run's),
+written by `make layout-png` (`scripts/layout_png.py`);
+`runs/layout_eco.png` is the ECO revision's, and `runs/layout_compact.png`
+the compact derivative's from the same run.
 
-The block comes in two revisions. The base keeps signed bins that saturate
-both ways. The ECO revision, made as an ECO on the base's final database,
-holds at zero any bin that a delayed event would take below zero and sets
-the sticky `STATUS[3]` (`floored`).
+The block comes in three revisions. The base keeps signed bins that
+saturate both ways. The ECO revision, made as an ECO on the base's final
+database, holds at zero any bin that a delayed event would take below zero
+and sets the sticky `STATUS[3]` (`floored`). The compact derivative carries
+the ECO revision's function, laid out anew by the whole flow in a second
+chip's slot of at most 2,900 x 1,500 um (`runs/compact.rst`).
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the chip-level notes in `doc/integration.rst`, and the
@@ -27,61 +30,72 @@ design review is in `doc/design_review.rst`.
 
 ## Status
 
-Both revisions are signed off at commit 77b5782. The sixth whole run
-(`make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of that
-commit, empty build folder and HOME, 5,614 s, exit 0) gave
+All three revisions are signed off. The seventh whole run (`make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 1b9a615, empty
+build folder and HOME, 8,475 s, exit 0) gave
 
     SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-with DRC and LVS in both, and every own script passed on both revisions
-(`runs/whole_runs.rst`). The figures below are from that run and are the
-ones in `runs/signoff.csv`. There is one level, so flat timing is the
-level's own timing.
+with DRC and LVS in each, and every own script passed on all three
+(`runs/whole_runs.rst`). The base's and the ECO revision's final DEF files
+are byte for byte the sixth whole run's, so release 1.0's layout stands
+unchanged. The figures below are from the seventh run and are the ones in
+`runs/signoff.csv`. There is one level, so flat timing is the level's own
+timing.
 
-| target | specification | base (77b5782) | ECO revision (77b5782) |
-|---|---|---|---|
-| throughput | one event a cycle | 100 accepted events per 100 cycles | same |
-| bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (with `test=floor`); 100%; 29 of 30 and 20 of 20 |
-| gate-level bench | pass | pass | pass |
-| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) |
-| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift |
-| hold, every corner and mode | met | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns |
-| bank loop | one cycle, no exception | met, +1.840 ns at slow (`make check-loop`) | met (`make check-loop-eco`) |
-| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) |
-| SRAM clock lead | about 0.8 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns |
-| outline | 3:2 at 53%, die 3021.60 x 2014.40 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged |
-| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% |
-| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) |
-| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) |
-| electrical | slew, capacitance, fanout | pass | pass |
-| equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL |
+| target | specification | base (1b9a615) | ECO revision (1b9a615) | compact derivative (1b9a615) |
+|---|---|---|---|---|
+| throughput | one event a cycle | 100 accepted events per 100 cycles | same | same |
+| bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (with `test=floor`); 100%; 29 of 30 and 20 of 20 | as the ECO revision |
+| gate-level bench | pass | pass | pass | pass |
+| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 64,742 placed |
+| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.057 ns func, +1.086 ns shift |
+| hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.075, +0.142, +0.245 ns |
+| bank loop | one cycle, no exception | met, +1.840 ns at slow (`make check-loop`) | met (`make check-loop-eco`) | met, +1.900 ns on the loop at slow, +1.304 ns on every path the check reads (`make check-loop-compact`) |
+| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.667 ns, port skew 0.226 ns, clock slew 115 ps |
+| SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.659 to 0.827 ns |
+| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um (4,349,520 um2), 75.61% |
+| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.119% (VSS), 0.064% (VDD) at its own feed points |
+| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 161.1 mW (80.9 mW SRAMs, 25.7 mW clock) |
+| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 155,467 instances) |
+| electrical | slew, capacitance, fanout | pass | pass | pass |
+| equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL | pass against the patched RTL |
 
-**Freeze.** The netlist and layout freeze is the sixth whole run at commit
-77b5782. The ECO revision starts from that run's final base database,
-which `make` rebuilds from the frozen RTL and scripts; a later change to
-the base needs a reason from a report, a review or a failing test, written
-in `runs/`.
+**Freeze.** The netlist and layout freeze of release 1.0 is the sixth
+whole run at commit 77b5782. The ECO revision starts from that run's final
+base database, which `make` rebuilds from the frozen RTL and scripts; the
+seventh run rebuilt both to the same DEF files. A later change to the base
+needs a reason from a report, a review or a failing test, written in
+`runs/`. The compact derivative's layout is the seventh run's.
 
 **Release 1.0** is commit 76f809e (no tag has landed): at that commit
 `signoff run --release` passed for both configurations (`SIGNOFF PASS
 lmh-base: 30 passed`, `SIGNOFF PASS lmh-eco: 31 passed`, the record check
 within 2% of `runs/signoff.csv`), and `make views` wrote both revisions'
-views. The release note is `RELEASE.md`.
+views. Its locked files and their hashes are in `RELEASE.md`, since the
+lock now also holds the derivative's limits.
+
+**Release 1.1** is the commit that records the seventh whole run, with the
+base, the ECO revision and the compact derivative; its release runs
+(`signoff run --release` for all three) and `make views` follow at that
+commit, and the release note `RELEASE.md` states their outcome.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI
-for both revisions; the Murphi models; the constraints of both modes; the
+for both functions; the Murphi models; the constraints of both modes; the
 flow from synthesis to GDS at the frozen outline with scan stitching, clock
 nets held to 8 loads, the SRAM clock lead, buffers at every SRAM signal pin
 and antenna repair; the SRAM enables held in scan shift; hold of at least
-0.05 ns at every corner for the ECO; the ECO revision's patches, synthesis,
-layout stage and sign-off configuration; `make signoff` for both revisions
-from a clean checkout; the hand-off views (`make views`) and the event-pin
-table.
+0.05 ns at every corner; the ECO revision's patches, synthesis, layout
+stage and sign-off configuration; the compact derivative's configuration,
+floorplan, feed points, event pin table, own checks and views; `make
+signoff` for all three revisions from a clean checkout; the hand-off views
+(`make views`) and the event-pin tables.
 
-Open: nothing of the specification's targets. `signoff/pending` is gone,
-since no item is pending.
+Open: nothing of the specification's targets. No item is pending, and
+there is no `signoff/pending`.
 
 Known weaknesses:
 
@@ -107,9 +121,17 @@ Known weaknesses:
   shift run avoids it by shifting the captured state back in; a scan test
   that does not can write a table word or a bin, so software reloads the
   tables and clears the bins after test.
-* The channel between the coordinate tables (now 50 um) is the routing
-  hot spot; the global router needs low layer adjustments (Metal3 0.3) and
-  extra iterations to clear it.
+* The channel between the coordinate tables (50 um in the base, 100 um in
+  the compact derivative) is the routing hot spot; the global router needs
+  low layer adjustments (Metal3 0.3) and extra iterations to clear it (4 in
+  the base, 6 in the derivative at the first global route, none at the
+  incremental route after hold repair).
+* The compact derivative meets setup by only +0.057 ns at slow: the lookup
+  word register `u_lookup.word_a[4]_reg` (`sg13g2_sdfrbpq_1`) drives
+  192.5 fF with a 1.21 ns slew into transform A's first partial products.
+  The flow's own final report read +0.368 ns on the same path group, so its
+  repair stopped with that margin; sign-off's extraction is the figure that
+  counts. Nothing was changed after the run to widen it.
 * The route stage's hold repair puts a delay cell on some input port paths:
   the worst setup path is now `ev_data[32]`, +0.639 ns at slow, with a
   1.270 ns hold cell ahead of its input buffer.
@@ -120,15 +142,16 @@ Known weaknesses:
 * The ECO stage puts the flag register on the nearest ungated leaf with
   at least 20 ps of slew headroom at every corner (30.8 ps left), not on
   the leaf with the most headroom (94.3 ps, 16 um further).
-* `make signoff` runs the two sign-off runs side by side, which takes most
-  of the machine's 47 GB; with a third sign-off run on the machine, one was
-  killed by the memory limit.
+* `make signoff` runs two sign-off runs side by side, which takes most of
+  the machine's 47 GB; with a third sign-off run on the machine, one was
+  killed by the memory limit. The compact derivative's sign-off therefore
+  waits for the pair, which lengthens the whole run.
 * `tests/scan/sram_macros.sv` repeats its port logic for the two SRAM
   models.
 * Sign-off's DRC notes that density was not checked. The block has filler
   cells and no metal or active fill; density fill is left to the chip's
   assembly, and nothing here has checked it.
-* The static drop is far below its limit (under 0.1%) because the block's
+* The static drop is far below its limit (0.12% at most) because the block's
   TopMetal1 straps are fed every 100.8 um; the chip's own drop adds to it.
 
 ## Tools
@@ -155,11 +178,14 @@ placed database.
 | `make eco-checks` | the own scripts on the ECO revision (`four-state-eco`, `scan-shift-eco`, `check-clock-lead-eco`, `check-layout-eco`, `check-loop-eco`, `check-feed-points-eco`, `check-pin-order-eco`) |
 | `make feed-points`, `pin-order` | write `signoff/lmh.feed.toml` (the chip's feed points on the block's straps) and `doc/event_pins.rst` (the event pins) from the base database |
 | `make eco-source`, `eco-synth`, `eco` | the ECO revision: the patched sources in `build/lmh-eco/src/`, their synthesis, and the layout stage on the base's final database (`build/lmh-eco/9_eco.odb` with its DEF, netlist, SPEF and GDS) |
-| `make views` | after `make signoff`: for each revision, GDS, abstract LEF, a Liberty model and a SPEF for each corner, the netlist and an SDC for each mode, in `build/views/` |
+| `make compact`, `compact-STAGE` (STAGE one of the flow stages) | the compact derivative: the whole flow on the ECO revision's patched sources with `flow/layout_compact.tcl`, checkpoints in `build/lmh-compact/` |
+| `make compact-checks` | the own scripts on the compact derivative (`four-state-compact`, `scan-shift-compact`, `check-clock-lead-compact`, `check-layout-compact`, `check-loop-compact`, `check-feed-points-compact`, `check-pin-order-compact`, `check-floorplan-compact`); `make compact-cases` runs its floorplan and layout checks on a die over the slot, which must fail |
+| `make compact-feed-points`, `compact-pin-order`, `compact-layout-png` | write the derivative's own `signoff/lmh-compact.feed.toml`, `doc/event_pins_compact.rst` and `runs/layout_compact.png` |
+| `make views` | after `make signoff`: for each revision (base, ECO, compact), GDS, abstract LEF, a Liberty model and a SPEF for each corner, the netlist and an SDC for each mode, in `build/views/` |
 | `make check-function`, `check-function-eco` | the function checks of `signoff` on each revision |
 | `make ci` | the CI checks |
 | `make model` | the Murphi models of the bank pipeline and the APB handshake |
-| `make signoff` | every stage to GDS for both revisions, the whole sign-off run on each and the own scripts on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS for the base, the ECO revision and the compact derivative (its flow beside the other two), the whole sign-off run on each (the base and the ECO side by side, the derivative after them) and the own scripts on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 A stage reruns when the content of its inputs changes. `THREADS` (default
 8) pins the thread count of every tool run.

@@ -1,4 +1,59 @@
-# lmh release 1.0
+# lmh releases
+
+## Release 1.1
+
+Release commit: the commit that records the seventh whole run (its message
+begins "Release 1.1"); the commit after it records the release runs at it
+and names it here. No tag has landed; the release is named by its commit.
+
+Release 1.1 adds a third configuration to release 1.0's two, which stand
+unchanged:
+
+* **compact derivative** (`signoff/lmh-compact.toml`, name
+  `lmh-compact`): the ECO revision's function (floor at zero, `STATUS[3]`),
+  laid out anew by the whole flow in a second chip's slot of at most
+  2,900 x 1,500 um. Die 2899.68 x 1500.00 um, 28.5% less area than release
+  1.0's.
+
+How it was signed off:
+
+* The seventh whole run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+  on a fresh clone of commit 1b9a615 with an empty build folder and an
+  empty HOME, built all three revisions from RTL to GDS and gave
+
+      SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+      SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+      SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+  with every own script passing on all three (8,475 s, exit 0). The
+  base's and the ECO revision's final DEF files are byte for byte the
+  sixth whole run's (release 1.0). Its figures are in `runs/signoff.csv`.
+* At the release commit, in the same build folder, `signoff run CONFIG
+  --release` runs for each configuration, with the record check comparing
+  each run's figures with `runs/signoff.csv` (within 2%); the next commit
+  records their verdicts.
+* The release commit differs from 1b9a615 only in run records and
+  documents; no RTL, constraint, flow or script changed.
+* `make views` in that build folder writes all three revisions' hand-off
+  views; the next commit records the run.
+
+| item | compact derivative |
+|---|---|
+| setup, slow | +0.057 ns func, +1.086 ns shift |
+| hold, fast, typ, slow | +0.075, +0.142, +0.245 ns |
+| clock skew, port skew, clock slew | 0.667 ns, 0.226 ns, 115 ps |
+| SRAM clock lead, slow | 0.659 to 0.827 ns |
+| power on the workload | 161.1 mW |
+| static IR drop | 0.119% |
+| DRC, LVS | 0 markers of 862 rules, clean |
+| die, utilization | 2899.68 x 1500.00 um, 75.61% |
+
+The derivative's own feed points (`signoff/lmh-compact.feed.toml`), event
+pin table (`doc/event_pins_compact.rst`) and the integration notes'
+section Compact derivative go with its views. Known weaknesses are in the
+README; the derivative's own is its setup margin of +0.057 ns.
+
+## Release 1.0
 
 Release commit: **76f809e**. No tag has landed; the release is named by its commit.
 
@@ -12,7 +67,7 @@ the block, both signed off with the installed `signoff` command:
   bin that a delayed update would take below zero is held at zero, and the
   sticky `STATUS[3]` (`floored`) is set.
 
-## How it was signed off
+### How it was signed off
 
 * The sixth whole run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
   a fresh clone of commit 77b5782 with an empty build folder and an empty
@@ -35,7 +90,7 @@ the block, both signed off with the installed `signoff` command:
 * `make views` in that build folder wrote both revisions' hand-off views
   (exit 0; three Liberty models, three SPEF files, two SDC files, LEF, netlist and GDS for each).
 
-## Locked files of release 1.0
+### Locked files of release 1.0
 
 Release 1.0 was judged against this locked set. The lock has since gained
 the compact derivative's limits (`signoff/lmh-compact.limits.toml`), so a
@@ -52,7 +107,7 @@ commit 76f809e), not against the present lock:
 `git show 76f809e:FILE | sha256sum` gives each hash. All four are unchanged
 at later commits.
 
-## Figures (sixth whole run)
+### Figures (sixth whole run)
 
 | item | base | ECO revision |
 |---|---|---|
@@ -66,7 +121,7 @@ at later commits.
 | cells | 56,669 synthesized, 64,529 placed | 199 added, 27 removed, 0 moved |
 | die | 3021.60 x 2014.40 um, 53.74% | same outline, 53.76% |
 
-## What the release holds
+### What the release holds
 
 * RTL (`rtl/`), the ECO patches (`eco/`), the reference model and bench,
   the Murphi models, the constraints of both modes, the flow and the
@@ -78,7 +133,7 @@ at later commits.
 * The event-pin table for the chip top (`doc/event_pins.rst`, integration
   notes).
 
-## Known weaknesses
+### Known weaknesses
 
 The README lists them: one mutant survivor that needs a reset shorter than
 the specified minimum, the rtl check's random part, the first capture edge
