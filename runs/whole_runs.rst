@@ -317,8 +317,9 @@ lead::
      - 0.773 to 0.976 ns at slow
      - 0.774 to 0.976 ns at slow
    * - bank loop (own script)
-     - one cycle, +1.840 ns at slow (register to register)
-     - one cycle, met
+     - one cycle, +2.327 ns at slow on the loop (this row read +1.840 ns,
+       which is the ECO revision's figure, until the seventh run's record)
+     - one cycle, +1.840 ns at slow on the loop
    * - electrical
      - pass, no pin over its limit
      - pass
@@ -422,3 +423,18 @@ changed scripts failed as they must too: ``check-layout-case`` (a TopMetal2
 strap), ``check-pin-order-case`` (a moved event pin) and
 ``check-feed-points-case`` (a moved feed point). ``make ci`` passed on a
 clean clone of this commit with an empty HOME (698 s, beside this run).
+
+At commit 438ccd8 (this run's records, no change to RTL, constraints, flow
+or scripts), in the same build folder, ``make views`` wrote all three
+revisions' views (exit 0, 570 s at 4 threads), and ``signoff run CONFIG
+--release --out build/signoff-release/NAME`` gave, the base and the ECO
+revision side by side and the derivative after them::
+
+   SIGNOFF PASS lmh-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lmh-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lmh-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 892, 983 and 689 s. The record check compared 19, 20 and 17 figures with
+``runs/signoff.csv``, all within 2%. The release runs' DRC deck ran 590
+rules (the kit's extra rules are left out over 10,000 cells), and each run
+notes that density was not checked.

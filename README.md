@@ -53,7 +53,7 @@ timing.
 | cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 64,742 placed |
 | clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.057 ns func, +1.086 ns shift |
 | hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.075, +0.142, +0.245 ns |
-| bank loop | one cycle, no exception | met, +1.840 ns at slow (`make check-loop`) | met (`make check-loop-eco`) | met, +1.900 ns on the loop at slow, +1.304 ns on every path the check reads (`make check-loop-compact`) |
+| bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +1.900 ns on the loop at slow, +1.304 ns on every path the check reads (`make check-loop-compact`) |
 | clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.667 ns, port skew 0.226 ns, clock slew 115 ps |
 | SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.659 to 0.827 ns |
 | outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um (4,349,520 um2), 75.61% |
@@ -77,10 +77,12 @@ within 2% of `runs/signoff.csv`), and `make views` wrote both revisions'
 views. Its locked files and their hashes are in `RELEASE.md`, since the
 lock now also holds the derivative's limits.
 
-**Release 1.1** is the commit that records the seventh whole run, with the
-base, the ECO revision and the compact derivative; its release runs
-(`signoff run --release` for all three) and `make views` follow at that
-commit, and the release note `RELEASE.md` states their outcome.
+**Release 1.1** is commit 438ccd8 (no tag has landed), which records the
+seventh whole run: at that commit, in the whole run's build folder,
+`signoff run --release` passed for all three configurations (`SIGNOFF PASS
+lmh-base: 30 passed`, `SIGNOFF PASS lmh-eco: 31 passed`, `SIGNOFF PASS lmh-compact: 30 passed`,
+the record check within 2% of `runs/signoff.csv`), and `make views` wrote
+all three revisions' views. The release note is `RELEASE.md`.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI

@@ -2,9 +2,8 @@
 
 ## Release 1.1
 
-Release commit: the commit that records the seventh whole run (its message
-begins "Release 1.1"); the commit after it records the release runs at it
-and names it here. No tag has landed; the release is named by its commit.
+Release commit: **438ccd8**. No tag has landed; the release is named by
+its commit.
 
 Release 1.1 adds a third configuration to release 1.0's two, which stand
 unchanged:
@@ -29,13 +28,27 @@ How it was signed off:
   base's and the ECO revision's final DEF files are byte for byte the
   sixth whole run's (release 1.0). Its figures are in `runs/signoff.csv`.
 * At the release commit, in the same build folder, `signoff run CONFIG
-  --release` runs for each configuration, with the record check comparing
-  each run's figures with `runs/signoff.csv` (within 2%); the next commit
-  records their verdicts.
+  --release --out build/signoff-release/NAME` gave, the base and the ECO
+  revision side by side and the derivative after them,
+
+      SIGNOFF PASS lmh-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS lmh-eco: 31 passed; not applicable: rebuilt, levels, faults
+      SIGNOFF PASS lmh-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  in 892, 983 and 689 s, with the record check comparing 19, 20 and 17
+  figures with `runs/signoff.csv`, all within 2%. In a release of over
+  10,000 cells the command leaves the kit's extra DRC rules out (its note
+  says so): the release runs' deck ran 590 rules, the whole run's 862.
+  Each run notes that density was not checked; the block has filler cells
+  and no metal or active fill (README, Known weaknesses).
 * The release commit differs from 1b9a615 only in run records and
-  documents; no RTL, constraint, flow or script changed.
-* `make views` in that build folder writes all three revisions' hand-off
-  views; the next commit records the run.
+  documents; no RTL, constraint, flow or script changed. The commit after
+  it records the release runs and views.
+* `make views` in that build folder wrote all three revisions' hand-off
+  views (exit 0, 570 s at 4 threads): for each, three Liberty models (one
+  session a corner), three SPEF files from its sign-off extraction, two SDC
+  files, the abstract LEF, the netlist and the GDS, in
+  `build/views/{base,eco,compact}/`.
 
 | item | compact derivative |
 |---|---|
