@@ -173,7 +173,8 @@ listed read 0 and are ignored on write.
      - RO
      - 0x2
      - [0] ``busy``; [1] ``drained``; [2] ``armed``; [3] ``floored`` in
-       the ECO revision, 0 in the base revision
+       the ECO revision, 0 in the base revision; [4] ``saturated`` in the
+       metal-only ECO revision, 0 in the earlier revisions
    * - 0x010 to 0x030
      - ``R00`` to ``R22``
      - RW
@@ -266,6 +267,16 @@ readout command, from a ``STATUS`` read with ``busy`` and ``drained`` both
 1, taken before the last readout word (``ro_last``) is taken. At that
 point every update of the frame has been written and the flag has not yet
 been cleared.
+
+Saturated flag (metal-only ECO revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the metal-only ECO revision of the compact derivative an update that the
+clamp holds at 0x7FFFFFFF sets ``STATUS.saturated``. The flag sets one edge
+later than ``floored`` would for the same update, stays set until the edge
+that ends a readout or a clear, and is read at the same point as
+``floored``, from a ``STATUS`` read with ``busy`` and ``drained`` both 1
+taken before the last readout word.
 
 Outcomes where requests meet
 ----------------------------

@@ -605,6 +605,54 @@ its floor against the next frame. In the base revision ``STATUS[3]`` reads
 cleared by a readout, and the flag cleared by a clear followed by a frame
 of prompt events only.
 
+Saturated flag (metal-only ECO revision)
+----------------------------------------
+
+A later revision of the compact derivative, made from its spare cells by a
+change of metal and vias alone, adds the sticky ``STATUS[4]``
+(``saturated``) to the floor at zero. It tells software that the clamp held
+some bin of the frame at 0x7FFFFFFF, which it cannot tell from the bins
+alone (see *Frame length*).
+
+Each bank registers its positive clamp term, qualified by the add stage's
+valid, in a register beside the bank (``saturate_term``). The register has
+no reset and lies outside the one-cycle loop. The eight registers are ORed
+into the sticky register ``u_control.saturated`` at the next edge. The add
+stage's operands keep their last values while the bank is idle, so without
+the valid a saturating frame would leave the term true and set the flag
+again after every clear.
+
+* An update sets the flag when the clamp holds it at the positive limit,
+  that is when the operand and the value are both zero or above and their
+  sum exceeds 0x7FFFFFFF. An update whose sum is exactly 0x7FFFFFFF does
+  not set it, nor does a zero weight on a bin at the limit. The negative
+  clamp never occurs in this revision, since the floor keeps every bin at
+  zero or above.
+* For an event accepted at E0, the bank's register takes the term at
+  E(16+N), the edge that ends the add stage, and the flag sets at E(17+N),
+  one edge later than ``floored`` for the same event. A ``STATUS`` read
+  whose action edge is E(18+N) or later returns 1.
+* The flag clears at the edge that ends a readout and at the edge that ends
+  a clear, as ``floored`` does, and at the core reset. No update is in a
+  bank at either edge, so no term is waiting in a bank's register then.
+* Software reads the flag at the same point as ``floored``: a ``STATUS``
+  read with ``busy`` and ``drained`` both 1, taken before the last readout
+  word. ``drained`` is 1 only once the frame's last update has left the
+  E(16+N) register, so the flag has already taken every update of the
+  frame.
+* In the earlier revisions (the base, the ECO revision and the compact
+  derivative) ``STATUS[4]`` reads 0.
+
+The revision's tests add these cases:
+
+* an update that saturates sets the flag at E(17+N), as seen by ``STATUS``
+  reads around that edge
+* a clear after a saturating frame, then a frame of prompt events that
+  never clamps, reads 0 at the read point
+* a readout whose last bin in a bank is at the limit, after which the flag
+  reads 0
+* a core reset clears the flag.
+
 Model checking
 --------------
 
@@ -675,7 +723,7 @@ pipeline allows, so the model sees more of them meet, not fewer. The full
 widths, the read credit of 6 and the interleaving of banks in the readout
 are cut down. Commands arrive only in idle, since one while busy ends with
 ``apb_slverr``. The clock gates appear only as the read register's enable,
-and the ECO's floor is not modelled.
+and neither the ECO's floor nor the saturated flag is modelled.
 
 The model found no counterexample. These points were decided or confirmed
 on the way:
