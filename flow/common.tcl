@@ -37,17 +37,24 @@ proc read_corners {} {
 proc set_parasitics {} {
   foreach corner $::corners {
     set scale [dict get $::corner_rc_scale $corner]
+    set res_scale $scale
+    set cap_scale $scale
+    # A derivative may scale resistance and capacitance apart, as sign-off's extraction corners do.
+    if {[info exists ::corner_res_scale]} {
+      set res_scale [dict get $::corner_res_scale $corner]
+      set cap_scale [dict get $::corner_cap_scale $corner]
+    }
     dict for {layer values} $::layer_rc {
       lassign $values resistance capacitance
-      set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+      set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $res_scale}] -capacitance [expr {$capacitance * $cap_scale}]
     }
     dict for {via resistance} $::via_resistance {
-      set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $scale}]
+      set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $res_scale}]
     }
     lassign $::signal_wire_rc resistance capacitance
-    set_wire_rc -corner $corner -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+    set_wire_rc -corner $corner -signal -resistance [expr {$resistance * $res_scale}] -capacitance [expr {$capacitance * $cap_scale}]
     lassign $::clock_wire_rc resistance capacitance
-    set_wire_rc -corner $corner -clock -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+    set_wire_rc -corner $corner -clock -resistance [expr {$resistance * $res_scale}] -capacitance [expr {$capacitance * $cap_scale}]
   }
 }
 

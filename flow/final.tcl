@@ -20,12 +20,20 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 write_sdc -no_timestamp $build_dir/8_final.sdc
 
 # PARASITICS
-# Extracted at the kit's nominal rules; the corners' own scaling is left to sign-off.
+# Extracted at the kit's nominal rules into 8_final.spef, which the checks and the ECO stages read. The report
+# reads a copy a corner with capacitance scaled as sign-off scales it: read nominal at every corner, the
+# derivative's worst path came out 0.31 ns kinder than sign-off (+0.368 against +0.057 ns).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $build_dir/8_final.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/8_final.spef
+  set scale [dict get $extraction_cap_scale $corner]
+  set corner_spef $build_dir/8_final_$corner.spef
+  exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $build_dir/8_final.spef > $corner_spef
+  if {[catch {exec grep -c -x "\\*C_UNIT $scale PF" $corner_spef} count] || $count != 1} {
+    error "$corner_spef: no capacitance unit of $scale PF"
+  }
+  read_spef -corner $corner $corner_spef
 }
 
 # REPORT
@@ -40,6 +48,7 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 3 >> $timing_report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_checks -path_delay max -corner slow -group_path_count 100 -format end -digits 3 > $report_dir/8_final_worst.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $timing_report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing_report
 report_tns -digits 3

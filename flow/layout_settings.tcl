@@ -31,3 +31,7 @@ set macro_strap_pitch 25.2
 # PLACEMENT
 set place_density 0.62
 set routing_layers Metal2-Metal5
+
+# REPAIR
+set setup_repair_margin 0.05
+set hold_repair_options {}

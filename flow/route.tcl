@@ -44,10 +44,10 @@ tune_sram_lead {estimate_parasitics -global_routing}
 # Extraction of the routed wires reads up to a fifth more capacitance than the global-route estimate on long
 # nets (362.8 fF against the 300 fF limit on the first routed database), so slew and capacitance keep margins.
 repair_design -slew_margin 20 -cap_margin 25
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $setup_repair_margin
 # Sign-off read hold of +0.045 ns after a 0.05 ns margin here (a scan input and a CORDIC valid register), and
 # the ECO's incremental route moves neighbouring wires, so hold is repaired to 0.1 ns as at the clock tree.
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
 detailed_placement -max_displacement {500 500}
 check_placement -verbose
 # The incremental route after the repair is where a floorplan is judged, so it reports its congestion iterations.

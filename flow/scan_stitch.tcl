@@ -4,6 +4,11 @@ load_checkpoint 5_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# SPARES
+if {[info exists spare_mix]} {
+  source $flow_dir/spares.tcl
+}
+
 # CLOCK DOMAINS
 # Each flop is traced from its clock pin through clock gates and buffers back to a clock port.
 proc clock_source {iterm} {

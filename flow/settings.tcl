@@ -19,9 +19,10 @@ set corner_macro_suffix {
   typ  typ_1p20V_25C
   fast fast_1p32V_m55C
 }
+set cell_lib_dir $kit_root/sg13g2_stdcell/lib
 proc corner_libs {corner} {
-  global kit_root corner_cell_lib corner_macro_suffix macro_masters
-  set libs [list $kit_root/sg13g2_stdcell/lib/[dict get $corner_cell_lib $corner].lib]
+  global kit_root corner_cell_lib corner_macro_suffix macro_masters cell_lib_dir
+  set libs [list $cell_lib_dir/[dict get $corner_cell_lib $corner].lib]
   foreach master $macro_masters {
     lappend libs $kit_root/sg13g2_sram/lib/${master}_[dict get $corner_macro_suffix $corner].lib
   }
@@ -30,6 +31,8 @@ proc corner_libs {corner} {
 
 # Scale on the layer RC of the flow's wire model: rc max at slow, rc min at fast.
 set corner_rc_scale {slow 1.1 typ 1.0 fast 0.9}
+# Sign-off extracts at the kit's nominal rules and scales capacitance alone by corner.
+set extraction_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # SYNTHESIS
 set top lmh_top

@@ -37,7 +37,7 @@ $(eval $(call lmh_stamp,floorplan,$(LMH_BUILD)/1_synth.v flow/floorplan.tcl $(LM
 $(eval $(call lmh_stamp,scan,$(LMH_BUILD)/2_floorplan.odb flow/scan_replace.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,pdn,$(LMH_BUILD)/3_scan.odb flow/pdn.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,place,$(LMH_BUILD)/4_pdn.odb flow/place.tcl $(LMH_COMMON)))
-$(eval $(call lmh_stamp,stitch,$(LMH_BUILD)/5_place.odb flow/scan_stitch.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,stitch,$(LMH_BUILD)/5_place.odb flow/scan_stitch.tcl flow/spares.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,cts,$(LMH_BUILD)/5_1_stitch.odb flow/cts.tcl flow/clock_lead.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,route,$(LMH_BUILD)/6_cts.odb flow/route.tcl flow/clock_lead.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,final,$(LMH_BUILD)/7_route.odb flow/final.tcl flow/stream_gds.py $(LMH_COMMON)))
