@@ -149,3 +149,34 @@ The compact derivative's plan was reviewed before its first run: the requirement
      - low
      - The release note records release 1.0's four locked files with their SHA-256 hashes, and a rerun of release 1.0 is judged against that set.
      - the release note, Locked files of release 1.0
+
+The plan for spare cells and the metal-only change of ``STATUS[4]`` was reviewed before its first run: the requirements, the plan's section on spare cells and the metal-only ECO, the specification's floor section, the bank RTL, the stitch stage and the derivative's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 26. The bank's add operands and read data hold their last values when the bank is idle, so the positive clamp term stays true after a saturating frame. A clear clears the flag and the bank's register sets it again at the next edge, so ``STATUS[4]`` would read 1 on an empty sinogram, and a readout of a bin near the limit would set it too.
+     - high
+     - Each bank's term is the positive clamp qualified by the add stage's valid, in the RTL patch, the model patch and the metal-only wiring (an inverter of ``add_valid`` and a NOR with the clamp select).
+     - ``test=floor`` of the metal-only revision (a clear after a saturating frame, then a prompt frame that never clamps, reads 0 at the read point; a readout whose last bin in a bank is at the limit reads 0); the fault ``saturate_term_unqualified`` of sign-off's faults check
+   * - 27. Spare flops left off the chains break full scan, and the scan check fails on any scan flop that is on no chain.
+     - high
+     - Spares are inserted at the start of the stitch stage, before the chains are cut, with ``clk_core`` ungated, data tied low and reset tied inactive, so the stitcher chains them like any other flop. The metal-only change rewires only their data inputs.
+     - ``make scan-shift-compact`` and ``scan-shift-compact-eco``, which also requires the metal-only revision's chains to equal the derivative's flop for flop
+   * - 28. A flag term runs 0.8 to 1.4 mm, about 240 um of wire on one gate breaks the kit's antenna ratio, and the flow's antenna repair inserts diode cells, which a metal-only change cannot do.
+     - high
+     - Every cluster holds two unconnected antenna diodes. The long terms are driven through each cluster's strong buffer, and the metal-only stage connects the nearest free diodes to every touched net longer than 150 um at its spare gates, then to any net still over the ratio after routing, and routes again. It inserts no cell.
+     - sign-off of ``lmh-compact-eco``: antenna clean, ``[frozen]`` base layers (no cell added, removed, moved or resized)
+   * - 29. A dont_touch spare flop stops the tree builder, so spares kept from repair by dont_touch must not include the flops.
+     - medium
+     - Spare gates, ties and tie nets are dont_touch; spare flops are only fixed in place. The metal-only stage lifts dont_touch from the spares it takes. A project check compares every spare's cell, place, orientation and ties on the routed database with the insertion list, and lists the spares that the metal-only revision uses.
+     - the derivative's flow through the tree stage; ``make check-spares-compact`` and ``check-spares-compact-eco``; ``check-spares-compact-case`` (a resized and a moved spare fail)
+   * - 30. The derivative's worst setup path read +0.368 ns in the flow's final report and +0.057 ns at sign-off, so the flow repaired against figures 0.31 ns kinder than the ones that count.
+     - medium
+     - Two causes, in opposite directions. The flow read nominal extraction at every corner, where sign-off scales capacitance by 1.12 at slow and 0.88 at fast; and it read the kit's own cell Liberty (revision 0.1.4, wider pin capacitance ranges), where sign-off reads the flow platform's copy (revision 0.1.3). The derivative's repair now reads the platform Liberty and scales capacitance alone as sign-off does, and every revision's final report reads a copy of the extraction a corner, scaled alike.
+     - the re-laid derivative's flow report against its sign-off report, path by path (runs, Compact derivative)

@@ -1,4 +1,8 @@
 source [file dirname [info script]]/settings.tcl
+# A derivative's views take the corners that its layout settings name.
+if {[info exists ::env(LMH_LAYOUT_SETTINGS)] && $::env(LMH_LAYOUT_SETTINGS) ne ""} {
+  source $::env(LMH_LAYOUT_SETTINGS)
+}
 
 set_thread_count $::env(THREADS)
 set view_dir $::env(LMH_VIEW_DIR)

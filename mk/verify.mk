@@ -66,7 +66,7 @@ define scan_shift_run
 	@rm -rf $(1) && mkdir -p $(1)
 	@TMPDIR=/tmp yosys -q -l $(1)/cells.log -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN_LIBERTY); \
 	  write_verilog -noattr $(1)/cells.v"
-	@python3 tests/scan/scan_chains.py --netlist $(2) --liberty $(SCAN_LIBERTY) --plusargs $(1)/plusargs \
+	@python3 tests/scan/scan_chains.py --netlist $(2) --liberty $(SCAN_LIBERTY) --plusargs $(1)/plusargs --order $(1)/chains.txt \
 	  > $(1)/trace.log 2>&1; cat $(1)/trace.log
 	@timeout $(SCAN_SECONDS) verilator $(SCAN_VERILATOR_FLAGS) --Mdir $(1)/obj -o scan_shift \
 	  tests/scan/lmh_scan_shift_tb.sv tests/scan/sram_macros.sv tests/scan/clock_gate_cells.v $(1)/cells.v $(2) \

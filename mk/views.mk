@@ -22,33 +22,37 @@ LMH_VIEWS_COMPACT_GDS ?= build/lmh-compact/8_final.gds
 LMH_VIEWS_COMPACT_NETLIST ?= build/lmh-compact/8_final.v
 LMH_VIEWS_COMPACT_PARASITICS ?= build/signoff/lmh-compact/parasitics
 
-views-inputs-base views-base: VIEW_REVISION = base
-views-inputs-base views-base: VIEW_DB = $(LMH_VIEWS_BASE_DB)
-views-inputs-base views-base: VIEW_GDS = $(LMH_VIEWS_BASE_GDS)
-views-inputs-base views-base: VIEW_NETLIST = $(LMH_VIEWS_BASE_NETLIST)
-views-inputs-base views-base: VIEW_PARASITICS = $(LMH_VIEWS_BASE_PARASITICS)
-views-inputs-base views-base: VIEW_PIN_TABLE = doc/event_pins.rst
-views-inputs-eco views-eco: VIEW_REVISION = eco
-views-inputs-eco views-eco: VIEW_DB = $(LMH_VIEWS_ECO_DB)
-views-inputs-eco views-eco: VIEW_GDS = $(LMH_VIEWS_ECO_GDS)
-views-inputs-eco views-eco: VIEW_NETLIST = $(LMH_VIEWS_ECO_NETLIST)
-views-inputs-eco views-eco: VIEW_PARASITICS = $(LMH_VIEWS_ECO_PARASITICS)
-views-inputs-eco views-eco: VIEW_PIN_TABLE = doc/event_pins.rst
-views-inputs-compact views-compact: VIEW_REVISION = compact
-views-inputs-compact views-compact: VIEW_DB = $(LMH_VIEWS_COMPACT_DB)
-views-inputs-compact views-compact: VIEW_GDS = $(LMH_VIEWS_COMPACT_GDS)
-views-inputs-compact views-compact: VIEW_NETLIST = $(LMH_VIEWS_COMPACT_NETLIST)
-views-inputs-compact views-compact: VIEW_PARASITICS = $(LMH_VIEWS_COMPACT_PARASITICS)
-views-inputs-compact views-compact: VIEW_PIN_TABLE = doc/event_pins_compact.rst
-views-inputs-compact views-compact: VIEW_PIN_PREFIX = compact-
+LMH_VIEWS_COMPACT_ECO_DB ?= build/lmh-compact-eco/9_eco.odb
+LMH_VIEWS_COMPACT_ECO_GDS ?= build/lmh-compact-eco/9_eco.gds
+LMH_VIEWS_COMPACT_ECO_NETLIST ?= build/lmh-compact-eco/9_eco.v
+LMH_VIEWS_COMPACT_ECO_PARASITICS ?= build/signoff/lmh-compact-eco/parasitics
+
+# Revision $(1) from database $(2), GDS $(3), netlist $(4), sign-off extraction $(5), event pin table $(6) with
+# its prefix $(7), and layout settings $(8), whose corners the timing models take.
+define view_revision
+views-inputs-$(1) views-$(1): VIEW_REVISION = $(1)
+views-inputs-$(1) views-$(1): VIEW_DB = $(2)
+views-inputs-$(1) views-$(1): VIEW_GDS = $(3)
+views-inputs-$(1) views-$(1): VIEW_NETLIST = $(4)
+views-inputs-$(1) views-$(1): VIEW_PARASITICS = $(5)
+views-inputs-$(1) views-$(1): VIEW_PIN_TABLE = $(6)
+views-inputs-$(1) views-$(1): VIEW_PIN_PREFIX = $(7)
+views-inputs-$(1) views-$(1): VIEW_SETTINGS = $(8)
+endef
+$(eval $(call view_revision,base,$(LMH_VIEWS_BASE_DB),$(LMH_VIEWS_BASE_GDS),$(LMH_VIEWS_BASE_NETLIST),$(LMH_VIEWS_BASE_PARASITICS),doc/event_pins.rst,,))
+$(eval $(call view_revision,eco,$(LMH_VIEWS_ECO_DB),$(LMH_VIEWS_ECO_GDS),$(LMH_VIEWS_ECO_NETLIST),$(LMH_VIEWS_ECO_PARASITICS),doc/event_pins.rst,,))
+$(eval $(call view_revision,compact,$(LMH_VIEWS_COMPACT_DB),$(LMH_VIEWS_COMPACT_GDS),$(LMH_VIEWS_COMPACT_NETLIST),$(LMH_VIEWS_COMPACT_PARASITICS),doc/event_pins_compact.rst,compact-,flow/layout_compact.tcl))
+$(eval $(call view_revision,compact-eco,$(LMH_VIEWS_COMPACT_ECO_DB),$(LMH_VIEWS_COMPACT_ECO_GDS),$(LMH_VIEWS_COMPACT_ECO_NETLIST),$(LMH_VIEWS_COMPACT_ECO_PARASITICS),doc/event_pins_compact.rst,compact-,flow/layout_compact.tcl))
 
 # HAND-OFF VIEWS
 # Written after a whole sign-off run of each revision, and nothing is rebuilt. The inputs of every revision are
 # looked for before the first session starts, so that a missing one stops make views at once.
-.PHONY: views views-base views-eco views-compact views-inputs-base views-inputs-eco views-inputs-compact
-views: views-inputs-base views-inputs-eco views-inputs-compact views-base views-eco views-compact
+.PHONY: views views-base views-eco views-compact views-compact-eco views-inputs-base views-inputs-eco \
+  views-inputs-compact views-inputs-compact-eco
+views: views-inputs-base views-inputs-eco views-inputs-compact views-inputs-compact-eco views-base views-eco \
+  views-compact views-compact-eco
 
-views-inputs-base views-inputs-eco views-inputs-compact:
+views-inputs-base views-inputs-eco views-inputs-compact views-inputs-compact-eco:
 	@missing=0; \
 	for input in $(VIEW_DB) $(VIEW_GDS) $(VIEW_NETLIST) $(addprefix $(VIEW_PARASITICS)/,$(LMH_VIEWS_SPEFS)); do \
 	  test -f $$input || { echo "views: no $$input for the $(VIEW_REVISION) revision"; missing=1; }; \
@@ -60,19 +64,20 @@ views-inputs-base views-inputs-eco views-inputs-compact:
 views-base: views-inputs-base
 views-eco: views-inputs-eco
 views-compact: views-inputs-compact
-views-base views-eco views-compact:
+views-compact-eco: views-inputs-compact-eco
+views-base views-eco views-compact views-compact-eco:
 	@$(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(VIEW_DB) LMH_PIN_TABLE=$(VIEW_PIN_TABLE) \
 	  LMH_PIN_PREFIX=$(VIEW_PIN_PREFIX)
 	rm -rf $(LMH_VIEWS)/$(VIEW_REVISION).partial
 	mkdir -p $(LMH_VIEWS)/$(VIEW_REVISION).partial $(LMH_VIEWS)/logs
 	grep -v '^set_driving_cell' flow/lmh_func.sdc > $(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc
 	for corner in $(LMH_VIEWS_CORNERS); do \
-	  LMH_VIEW_CORNER=$$corner LMH_VIEW_DB=$(VIEW_DB) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
+	  LMH_VIEW_CORNER=$$corner LMH_VIEW_DB=$(VIEW_DB) LMH_LAYOUT_SETTINGS=$(VIEW_SETTINGS) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
 	    LMH_VIEW_SDC=$(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
 	    $(LMH_VIEWS_OPENROAD) -log $(LMH_VIEWS)/logs/$(VIEW_REVISION)_$$corner.log flow/views.tcl || exit 1; \
 	done
 	for mode in $(LMH_VIEWS_MODES); do \
-	  LMH_VIEW_MODE=$$mode LMH_VIEW_DB=$(VIEW_DB) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
+	  LMH_VIEW_MODE=$$mode LMH_VIEW_DB=$(VIEW_DB) LMH_LAYOUT_SETTINGS=$(VIEW_SETTINGS) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
 	    LMH_VIEW_SDC=flow/lmh_$$mode.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
 	    $(LMH_VIEWS_OPENROAD) -log $(LMH_VIEWS)/logs/$(VIEW_REVISION)_$$mode.log flow/views.tcl || exit 1; \
 	done

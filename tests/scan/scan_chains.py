@@ -175,6 +175,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--plusargs", required=True, help="file written with the chain lengths for the testbench")
+    parser.add_argument("--order", help="file written with every chain's flops, scan input first")
     arguments = parser.parse_args()
 
     instances, assigns = read_netlist(arguments.netlist)
@@ -185,6 +186,7 @@ def main():
     failures = 0
     owner = {}
     plusargs = []
+    order = []
     for index in range(CHAINS):
         flops, inverted, error = design.trace(index)
         roots = sorted({str(design.clock_root(instances[name][1].get("CLK", ""))) for name in flops})
@@ -204,6 +206,7 @@ def main():
                 failures += 1
                 print("SCAN chain %d: flop %s is also on chain %d" % (index, name, owner[name]))
             owner[name] = index
+            order.append("%d %s" % (index, name))
 
     missing = sorted(scan_flops - set(owner))
     if missing:
@@ -212,6 +215,9 @@ def main():
 
     with open(arguments.plusargs, "w") as output:
         output.write(" ".join(plusargs) + "\n")
+    if arguments.order:
+        with open(arguments.order, "w") as output:
+            output.write("".join(line + "\n" for line in order))
     print("SCAN trace %s" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
