@@ -34,4 +34,5 @@ set routing_layers Metal2-Metal5
 
 # REPAIR
 set setup_repair_margin 0.05
+set hold_repair_margin 0.1
 set hold_repair_options {}
