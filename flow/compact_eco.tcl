@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # Metal-only change on the compact derivative's final database: STATUS[4] (saturated) is built from spare cells
 # that are taken off their tie nets and wired in. No cell is added, removed, moved or resized.
@@ -25,40 +26,12 @@ proc report_eco {name} {
   report_worst_slack -min -digits 3
 }
 
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "metal ECO: no cell $name in the derivative's database"
-  }
-  return $inst
-}
-
 proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} {
     error "metal ECO: [$inst getName]/$pin is open"
   }
   return $net
-}
-
-proc buffer_cell {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
-}
-
-# The driving output of a net, through any buffers that repair put in front of it.
-proc root_net {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![buffer_cell [$driver getInst]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
 }
 
 # A base net at the fanout limit of 8 is tapped behind one of its buffers instead, which carries the same value.

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -61,40 +62,12 @@ proc net_signatures {} {
   return $signatures
 }
 
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
 proc find_net {name} {
   set net [[ord::get_db_block] findNet [db_name $name]]
   if {$net eq "NULL"} {
     error "ECO: no net $name in the base database"
   }
   return $net
-}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "ECO: no cell $name in the base database"
-  }
-  return $inst
-}
-
-proc buffer_cell {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
-}
-
-# The driving output of a net, through any buffers that repair put in front of it.
-proc root_net {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![buffer_cell [$driver getInst]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
 }
 
 proc input_nets {inst} {

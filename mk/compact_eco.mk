@@ -6,7 +6,7 @@ COMPACT_ECO_CONFIG := signoff/lmh-compact-eco.toml
 LMH_COMPACT_ECO_OPENROAD = LMH_BUILD=$(LMH_COMPACT_ECO_BUILD) LMH_LAYOUT_SETTINGS=$(LMH_COMPACT_SETTINGS) \
   LMH_CHECK_SETTINGS=scripts/check_compact.tcl THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
 LMH_COMPACT_ECO_INPUTS := $(LMH_COMPACT_BUILD)/8_final.odb $(LMH_COMPACT_BUILD)/spares.tsv \
-  $(foreach corner,slow typ fast,$(LMH_COMPACT_BUILD)/8_final_$(corner).spef) flow/compact_eco.tcl flow/stream_gds.py \
+  $(foreach corner,slow typ fast,$(LMH_COMPACT_BUILD)/8_final_$(corner).spef) flow/compact_eco.tcl flow/eco_common.tcl flow/stream_gds.py \
   $(LMH_COMMON) $(LMH_COMPACT_SETTINGS)
 
 # CONTENT STAMPS

@@ -7,7 +7,7 @@ LMH_ECO_BUILD ?= build/lmh-eco
 LMH_ECO_OPENROAD = LMH_BUILD=$(LMH_ECO_BUILD) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
 LMH_ECO_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE_DIR)/design.json"))["files"]))')
 LMH_ECO_HAND := $(foreach bank,0 1 2 3 4 5 6 7,--hand '\bank_floor[$(bank)]')
-LMH_ECO_INPUTS := $(LMH_BUILD)/8_final.odb $(LMH_BUILD)/8_final.spef $(LMH_ECO_BUILD)/eco_cones.tcl flow/eco.tcl \
+LMH_ECO_INPUTS := $(LMH_BUILD)/8_final.odb $(LMH_BUILD)/8_final.spef $(LMH_ECO_BUILD)/eco_cones.tcl flow/eco.tcl flow/eco_common.tcl \
   flow/stream_gds.py $(LMH_COMMON)
 
 # CONTENT STAMPS
