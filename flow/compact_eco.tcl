@@ -49,6 +49,9 @@ proc tap_net {net} {
       }
     }
     if {$loads < 8} {
+      if {$candidate ne $net} {
+        puts "metal ECO: [$net getName] drives 8 loads, tapped behind its buffer at [$candidate getName]"
+      }
       return $candidate
     }
   }
