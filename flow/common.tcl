@@ -71,7 +71,7 @@ proc read_constraints {} {
   # sign-off with one: the APB inputs missed hold by up to 0.036 ns at the fast corner after a repair at a
   # 0.05 ns margin, and kept only 0.047 ns with 0.1 ns more uncertainty and a 0.1 ns margin. The flow holds
   # pclk to 0.15 ns more hold uncertainty than the specification's 1.0 ns.
-  set_clock_uncertainty -hold 1.15 [get_clocks pclk]
+  set_clock_uncertainty -hold $::pclk_hold_uncertainty [get_clocks pclk]
 }
 
 # Checkpoints from the clock tree on are timed with propagated clocks and port delays from the mean arrival.

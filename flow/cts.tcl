@@ -274,7 +274,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 # Sign-off read hold 0.04 to 0.05 ns on a few paths after a 0.05 ns margin here, and an ECO's reroute moves
 # neighbouring wires, so hold is repaired to 0.1 ns.
-repair_timing -hold -hold_margin $hold_repair_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement -max_displacement {500 500}
 check_placement -verbose
 estimate_parasitics -placement

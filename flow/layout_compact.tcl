@@ -62,12 +62,13 @@ set corner_res_scale {slow 1.0 typ 1.0 fast 1.0}
 set corner_cap_scale $extraction_cap_scale
 # Read as sign-off reads it, a path repaired to the stock 0.05 ns can still lose a little to detailed routing.
 set setup_repair_margin 0.1
-# Hold repair at the tree put twelve delay cells on the path from apb_enable to apb_slverr, which read +0.51 ns
-# at the route stage's global route and -0.15 ns at sign-off, with 0.97 ns of hold slack left at the fast
-# corner: each weak delay cell's wire extracted heavier than its estimate. Hold buffers must therefore leave
-# 1.0 ns of setup slack. The flow also reads input paths 0.11 ns harsher than sign-off, since its port delays
-# refer to the mean register arrival with all three corners loaded.
-set hold_repair_options {-setup_margin 1.0}
 # Scan paths from flop to flop kept 0.077 ns of hold at the route stage's global route after a 0.1 ns repair, and
 # 0.049 ns at sign-off, under the specification's 0.05 ns, so the tree and route stages repair hold to 0.15 ns.
 set hold_repair_margin 0.15
+# The base holds pclk to 0.15 ns more hold uncertainty than the specification, because its flow read hold
+# kinder than sign-off. Here the flow reads as sign-off does, and the extra hold sent twelve delay cells onto the
+# paths from apb_sel and apb_enable to apb_slverr, shared with paths that needed them: apb_slverr missed setup by
+# 0.150 ns at sign-off with 2.5 ns of hold slack left at the fast corner. The derivative takes the
+# specification's 1.0 ns. The flow still reads input paths about 0.11 ns harsher than sign-off for setup, since
+# its port delays refer to the mean register arrival with all three corners loaded.
+set pclk_hold_uncertainty 1.0

@@ -35,4 +35,4 @@ set routing_layers Metal2-Metal5
 # REPAIR
 set setup_repair_margin 0.05
 set hold_repair_margin 0.1
-set hold_repair_options {}
+set pclk_hold_uncertainty 1.15   ;# flow's own, 0.15 ns over the specification's (flow/common.tcl)
