@@ -167,11 +167,11 @@ in `$PDK_ROOT`. `make model` needs the Debian package `rumur`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
 function checks of `signoff` (lock, design, bench, coverage, mutants) on
-both revisions, the check that a patch that does not apply stops the ECO
-sources, the
-four-state run and its failing case, the flow through placement with the
-floorplan check and its failing case, and `signoff run --early` on the
-placed database.
+the base, the ECO revision and the metal-only revision, with the metal-only
+revision's planted faults of its new logic, the check that a patch that
+does not apply stops the ECO sources, the four-state run and its failing
+case, the flow through placement with the floorplan check and its failing
+case, and `signoff run --early` on the placed database.
 
 | target | what it does |
 |---|---|
@@ -181,13 +181,15 @@ placed database.
 | `make feed-points`, `pin-order` | write `signoff/lmh.feed.toml` (the chip's feed points on the block's straps) and `doc/event_pins.rst` (the event pins) from the base database |
 | `make eco-source`, `eco-synth`, `eco` | the ECO revision: the patched sources in `build/lmh-eco/src/`, their synthesis, and the layout stage on the base's final database (`build/lmh-eco/9_eco.odb` with its DEF, netlist, SPEF and GDS) |
 | `make compact`, `compact-STAGE` (STAGE one of the flow stages) | the compact derivative: the whole flow on the ECO revision's patched sources with `flow/layout_compact.tcl`, checkpoints in `build/lmh-compact/` |
-| `make compact-checks` | the own scripts on the compact derivative (`four-state-compact`, `scan-shift-compact`, `check-clock-lead-compact`, `check-layout-compact`, `check-loop-compact`, `check-feed-points-compact`, `check-pin-order-compact`, `check-floorplan-compact`); `make compact-cases` runs its floorplan and layout checks on a die over the slot, which must fail |
+| `make compact-checks` | the own scripts on the compact derivative (`four-state-compact`, `scan-shift-compact`, `check-clock-lead-compact`, `check-layout-compact`, `check-loop-compact`, `check-feed-points-compact`, `check-pin-order-compact`, `check-floorplan-compact`, `check-spares-compact`, `check-spare-reach-compact`); `make compact-cases` runs its floorplan and layout checks on a die over the slot, the spare check on a resized and a moved spare and the reach check without one cluster, all of which must fail |
+| `make compact-eco-source`, `compact-eco-synth`, `compact-eco` | the metal-only revision: the saturated flag's patched sources in `build/lmh-compact-eco/src/` (on top of the ECO revision's), their synthesis (the equivalence reference), and the metal-only stage on the derivative's final database (`build/lmh-compact-eco/9_eco.odb` with its DEF, netlist, SPEF, GDS and the list of spares used) |
+| `make compact-eco-checks` | the own scripts on the metal-only revision (`four-state-compact-eco`, `scan-shift-compact-eco` with its chains compared flop for flop with the derivative's, `check-clock-lead-compact-eco`, `check-layout-compact-eco`, `check-loop-compact-eco`, `check-feed-points-compact-eco`, `check-pin-order-compact-eco`, `check-spares-compact-eco`, `check-spare-reach-compact-eco`) |
 | `make compact-feed-points`, `compact-pin-order`, `compact-layout-png` | write the derivative's own `signoff/lmh-compact.feed.toml`, `doc/event_pins_compact.rst` and `runs/layout_compact.png` |
-| `make views` | after `make signoff`: for each revision (base, ECO, compact), GDS, abstract LEF, a Liberty model and a SPEF for each corner, the netlist and an SDC for each mode, in `build/views/` |
-| `make check-function`, `check-function-eco` | the function checks of `signoff` on each revision |
+| `make views` | after `make signoff`: for each revision (base, ECO, compact, compact-eco), GDS, abstract LEF, a Liberty model and a SPEF for each corner, the netlist and an SDC for each mode, in `build/views/` |
+| `make check-function`, `check-function-eco`, `check-function-compact-eco` | the function checks of `signoff` on each function (the last with the faults check) |
 | `make ci` | the CI checks |
 | `make model` | the Murphi models of the bank pipeline and the APB handshake |
-| `make signoff` | every stage to GDS for the base, the ECO revision and the compact derivative (its flow beside the other two), the whole sign-off run on each (the base and the ECO side by side, the derivative after them) and the own scripts on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS for the base, the ECO revision, the compact derivative and its metal-only revision (the derivative's flow and metal-only stage beside the other two), the whole sign-off run on each, two at a time (the base and the ECO revision, then the derivative and the metal-only revision), and the own scripts on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 A stage reruns when the content of its inputs changes. `THREADS` (default
 8) pins the thread count of every tool run.
