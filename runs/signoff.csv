@@ -20,19 +20,36 @@ lmh-compact,bench_cycles,22431
 lmh-compact,bench_throughput_pct,100
 lmh-compact,bench_workload_end_ns,140667
 lmh-compact,bench_workload_start_ns,30664.5
-lmh-compact,cell_area_um2,944956
+lmh-compact,cell_area_um2,972734
 lmh-compact,core_area_um2,4.25587e+06
 lmh-compact,die_area_um2,4.34952e+06
-lmh-compact,excepted_endpoints,2468
+lmh-compact,excepted_endpoints,2470
 lmh-compact,exceptions,15
-lmh-compact,hold_slack_ns,0.074716
+lmh-compact,hold_slack_ns,0.080967
 lmh-compact,max_delays_ns,10
 lmh-compact,period_ns,10
-lmh-compact,power_mw,161.096
-lmh-compact,setup_slack_ns,0.05666
+lmh-compact,power_mw,163.522
+lmh-compact,setup_slack_ns,0.179941
 lmh-compact,synth_cells,56718
-lmh-compact,timed_endpoints,23070
-lmh-compact,wire_length_um,3.47935e+06
+lmh-compact,timed_endpoints,23299
+lmh-compact,wire_length_um,3.49711e+06
+lmh-compact-eco,bench_cycles,22431
+lmh-compact-eco,bench_throughput_pct,100
+lmh-compact-eco,bench_workload_end_ns,140667
+lmh-compact-eco,bench_workload_start_ns,30664.5
+lmh-compact-eco,cell_area_um2,972734
+lmh-compact-eco,core_area_um2,4.25587e+06
+lmh-compact-eco,die_area_um2,4.34952e+06
+lmh-compact-eco,excepted_endpoints,2470
+lmh-compact-eco,exceptions,15
+lmh-compact-eco,hold_slack_ns,0.08292
+lmh-compact-eco,max_delays_ns,10
+lmh-compact-eco,period_ns,10
+lmh-compact-eco,power_mw,163.539
+lmh-compact-eco,setup_slack_ns,0.179956
+lmh-compact-eco,synth_cells,57399
+lmh-compact-eco,timed_endpoints,23317
+lmh-compact-eco,wire_length_um,3.50706e+06
 lmh-eco,bench_cycles,22431
 lmh-eco,bench_throughput_pct,100
 lmh-eco,bench_workload_end_ns,140667
