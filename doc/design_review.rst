@@ -178,5 +178,5 @@ The plan for spare cells and the metal-only change of ``STATUS[4]`` was reviewed
      - the derivative's flow through the tree stage; ``make check-spares-compact`` and ``check-spares-compact-eco``; ``check-spares-compact-case`` (a resized and a moved spare fail)
    * - 30. The derivative's worst setup path read +0.368 ns in the flow's final report and +0.057 ns at sign-off, so the flow repaired against figures 0.31 ns kinder than the ones that count.
      - medium
-     - Two causes, in opposite directions. The flow read nominal extraction at every corner, where sign-off scales capacitance by 1.12 at slow and 0.88 at fast; and it read the kit's own cell Liberty (revision 0.1.4, wider pin capacitance ranges), where sign-off reads the flow platform's copy (revision 0.1.3). The derivative's repair now reads the platform Liberty and scales capacitance alone as sign-off does, and every revision's final report reads a copy of the extraction a corner, scaled alike.
+     - Two causes, in opposite directions. The flow read nominal extraction at every corner, where sign-off scales capacitance by 1.12 at slow and 0.88 at fast; and it read the kit's own cell Liberty (revision 0.1.4), where sign-off reads the flow platform's copy (revision 0.1.3), which differs in pin capacitances and part of the timing tables. The derivative's repair now reads the platform Liberty and scales capacitance alone as sign-off does, and every revision's final report reads a copy of the extraction a corner, scaled alike.
      - the re-laid derivative's flow report against its sign-off report, path by path (runs, Compact derivative)

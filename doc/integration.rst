@@ -92,13 +92,13 @@ assembly.
 Hand-off views
 --------------
 
-Both revisions are handed off as the same set of files. ``make views``
-writes them after each revision's sign-off run, the base into
-``build/views/base/`` and the ECO revision into ``build/views/eco/``
-(``make views-base`` or ``make views-eco`` writes one of them). Every view
+Every revision is handed off as the same set of files. ``make views``
+writes them after each revision's sign-off run, into
+``build/views/base/``, ``eco/``, ``compact/`` and ``compact-eco/``
+(``make views-base`` and the like write one of them). Every view
 comes from the revision's signed-off database with its netlist and GDS, and
 from the extraction of its sign-off run. Nothing is rebuilt, and the run
-stops before it writes anything when an input of either revision is
+stops before it writes anything when an input of any revision is
 missing.
 
 .. list-table::
@@ -233,3 +233,35 @@ table from the derivative's routed database, and ``make
 check-pin-order-compact`` fails when the database differs from it.
 
 .. include:: event_pins_compact.rst
+
+Metal-only revision
+-------------------
+
+The compact derivative of release 1.2 carries spare cells: 57 clusters of
+22 cells (two-input NAND and NOR, inverters, AOI21, OAI21, XOR2, MUX2, an
+8x buffer, two delay cells, two scan flops and two antenna diodes, with
+their ties) on a grid over the band and beside each bank, the register
+file, the ingest and the readout. Their places and ties are listed in the
+derivative's build folder (``spares.tsv``, ``spare_clusters.tsv``). Once
+the second chip's base layers are made, a late fix can rewire them with
+metal and vias alone.
+
+The metal-only revision (``lmh-compact-eco``) is the first such fix: it
+adds the sticky ``STATUS[4]`` (``saturated``, the interface description's
+Saturated flag) to the derivative. Its cells, their places, the pins, the
+outline, the grid, the feed points and the clock tree are the
+derivative's; only wires and vias on Metal1 to Metal5 differ. Its spare
+flops were already on the chains, so the chains keep their lengths and
+order; the test program's patterns still come from the revision's own
+netlist, since the flag's logic now feeds those flops.
+
+``make views`` writes the metal-only revision's views into
+``build/views/compact-eco/`` (``make views-compact-eco``), from its own
+database, netlist, GDS and sign-off extraction, the same set of files as
+Hand-off views (above). The chip takes the metal-only revision's GDS,
+netlist, SPEF files and Liberty models together; its abstract LEF and its
+two SDC files are byte for byte the derivative's (eighth whole run), so the
+top's floorplan, routing and constraints stay as they are. Like the
+derivative's, its timing models are written with the derivative's corners:
+the flow platform's cell Liberty, which sign-off reads.
+

@@ -211,3 +211,262 @@ cells on long wires from the table end of the band take 2.1 ns. The flow's
 final report, with all three corners and its own extraction, read +0.368 ns
 on the layout; sign-off read +0.057 ns. The target is met, with little
 margin, and the README lists it.
+
+Re-laid with spare cells (release 1.2)
+--------------------------------------
+
+Release 1.2 lays the derivative out again with spare cells, so that the
+second chip can take a late fix by metal alone, and with the flow reading
+timing as sign-off does (design review, findings 27 to 30). Outline, pins,
+pin order, grid and feed points are release 1.1's: the event pin table and
+the feed-point file are unchanged, and their checks pass against them.
+This layout replaces release 1.1's; release 1.1 stays buildable at its
+commit.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds what a flag, a small count or compare, a decode or a mux
+fix needs: 2 NAND2, 2 NOR2, 2 inverters, an AOI21, an OAI21, an XOR2, a
+MUX2, an 8x buffer for a millimetre of wire, 2 delay cells for hold, 2 scan
+flops with reset and 2 antenna diodes (17 cells). Its 26 tied-low inputs
+and 2 tied-high resets take 4 tie-low and 1 tie-high cells at up to 8 loads
+a tie, so a cluster is 22 cells in three rows at most 36 um wide.
+
+The grid spans the band between the bank rows' halos (y 402.71 to
+1,097.95 um) in four rows at 1/8, 3/8, 5/8 and 7/8 of its height, 173.8 um
+apart, and the core's width in 12 columns 240 um apart. No point of the
+band is then more than sqrt(120^2 + 86.9^2) = 148.2 um from a grid point.
+The four points on the two coordinate tables are dropped, leaving 44; the
+first and last rows of the two western columns fall in the strips below
+table B and above table A. The channel between the tables, the
+derivative's routing hot spot, gets none; a cluster stands at each of its ends instead (west of the
+tables and at the channel's east mouth), so every cell in it is within
+245 um of one. One more cluster stands beside each bank's cells, the
+register file, the ingest and the readout, at their mean place after global
+placement (11). That is 57 clusters of 22 cells, 1,254 cells.
+
+Spares are placed at the start of the stitch stage (``flow/spares.tcl``),
+after global and detailed placement and before the chains are cut, on free
+rows nearest each point, and fixed there; the legalizer then moves the
+logic around them (23.5 um at most). Spare gates, ties and tie nets are
+dont_touch, flops only fixed. The flops take ``clk_core`` ungated and the
+nearest flop's scan enable, so the stitcher puts them on the chains like
+any other. The stage writes the insertion lists ``spares.tsv`` and
+``spare_clusters.tsv``, against which ``make check-spares-compact`` holds
+the routed database (cell, place, orientation, status, ties, dont_touch).
+``make check-spare-reach-compact`` holds every logic cell within 160 um of
+a cluster's centre (the grid's 150 um with 10 um for the clusters' legal
+places) and within 245 um in the channel.
+
+Trial runs
+~~~~~~~~~~
+
+Each trial ran the whole flow at 8 threads from the same synthesis of the
+patched sources into a build folder of its own; the first was also signed
+off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - settings
+     - result
+   * - 1 (flow of 9e5712d)
+     - spares; the flow's repair and reports on sign-off's Liberty and
+       capacitance scaling; setup repaired to 0.1 ns at global route
+     - incremental route after hold repair: no overflow, no extra
+       iteration (rerouting 237 nets); routed with 0 violations. Sign-off
+       failed slack only: setup -0.150 ns from ``apb_enable`` to
+       ``u_apb.apb_slverr_reg`` (twelve delay cells from hold repair at the
+       tree), and hold +0.049 ns at fast on a scan path, under the
+       specification's 0.05 ns; DRC, LVS, equivalence and the rest passed
+   * - 2
+     - as 1, hold buffers leave 0.5 ns of setup slack
+     - stopped at the route stage: the tree stage's hold repair put the
+       same twelve cells on the path, whose estimate there (+0.54 ns) was
+       above the margin
+   * - 3
+     - hold buffers leave 1.0 ns of setup slack
+     - stopped after the tree stage, unjudged, for trial 4
+   * - 4 (373e590)
+     - as 3, hold repaired to 0.15 ns
+     - flow's final reading -0.629 ns on ``apb_sel`` to
+       ``u_apb.apb_slverr_reg``, with twelve delay cells and 2.5 ns of hold
+       slack left on that path at fast
+   * - 5 (9df3a7b)
+     - hold repaired to 0.15 ns, pclk hold uncertainty at the
+       specification's 1.0 ns
+     - incremental route after hold repair: no overflow, no extra
+       iteration (rerouting 686 nets after 2,244 hold buffers at the tree
+       stage and 2 at the route stage); the APB paths kept 2.09 ns of
+       setup at global route. Flow and sign-off both read setup +0.180 ns and hold
+       +0.081 ns (``signoff run --only timing``); this is the layout of
+       the whole run
+
+The twelve delay cells sat on the APB input paths, where hold repair
+shares them between every endpoint of a port. The base's flow holds
+``pclk`` to 0.15 ns more hold uncertainty than the specification because
+its reading was kinder than sign-off's; with the derivative's flow reading
+as sign-off does, that extra demand, and the larger hold margin, bought
+delay cells that one endpoint needed and another paid for in setup (each
+weak delay cell's wire also extracts heavier than its global-route
+estimate: +0.51 ns there on trial 2, -0.15 ns at sign-off on trial 1).
+
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's derivative read +0.368 ns in the flow's final report and
++0.057 ns at sign-off on its worst path. Timing the same routed database
+with each side's inputs in turn showed two causes, in opposite directions:
+
+* Extraction. Both extract with the kit's nominal rules, but sign-off
+  scales capacitance by 1.12 at slow and 0.88 at fast (its corners note:
+  "max and min RC are its capacitance times 1.12 and 0.88"), where the
+  flow read the nominal file at every corner. With sign-off's scaled file
+  and the flow's Liberty the path read -0.226 ns.
+* Liberty. The flow reads the kit's cell Liberty (revision 0.1.4), sign-off
+  the flow platform's copy (revision 0.1.3). They differ in pin
+  capacitances, which the kit's copy gives as wider ranges, and in part of
+  the timing tables (1,820 table rows of the slow corner's file). With
+  sign-off's Liberty and scaled extraction the path read +0.0567 ns,
+  sign-off's figure to the picosecond.
+
+The derivative's stages now read the platform's Liberty and scale
+capacitance alone by corner in their wire model (``flow/layout_compact.tcl``,
+CORNERS), and every final report reads a copy of the extraction a corner
+with sign-off's scale (``8_final_slow.spef`` and the others; the nominal
+file stays for the checks and the ECO stages). The base and the ECO
+revision keep their repair settings, so release 1.0's layout is unchanged.
+
+The ten worst setup endpoints of sign-off at slow in functional mode,
+beside the flow's final reading (``scripts/compare_slack.py``, which fails
+beyond 50 ps or on an endpoint missing from the flow's 100 worst of a
+group; it fails on release 1.1's reports, where the worst endpoint differs
+by +0.311 ns and the flow listed one endpoint a group), from the eighth
+whole run (commit 8fe6507), ``build/lmh-compact/reports/8_final_worst.txt``
+against sign-off's ``timing/func/slow_1p08V_125C/sta.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - startpoint
+     - sign-off (ns)
+     - flow (ns)
+   * - ``u_transform_b.product[3][22]_reg/D``
+     - ``u_lookup.word_b[1]_reg/Q``
+     - 0.180
+     - 0.180
+   * - ``u_transform_b.product[3][19]_reg/D``
+     - ``u_lookup.word_b[1]_reg/Q``
+     - 0.313
+     - 0.313
+   * - ``u_transform_a.product[3][21]_reg/D``
+     - ``u_lookup.word_a[3]_reg/Q``
+     - 0.450
+     - 0.450
+   * - ``u_transform_b.product[3][23]_reg/D``
+     - ``u_lookup.word_b[1]_reg/Q``
+     - 0.490
+     - 0.490
+   * - ``u_transform_b.product[0][22]_reg/D``
+     - ``u_lookup.word_b[1]_reg/Q``
+     - 0.519
+     - 0.519
+   * - ``u_transform_a.product[3][23]_reg/D``
+     - ``u_lookup.word_a[3]_reg/Q``
+     - 0.522
+     - 0.522
+   * - ``u_transform_a.product[6][20]_reg/D``
+     - ``u_lookup.word_a[3]_reg/Q``
+     - 0.549
+     - 0.549
+   * - ``u_transform_b.product[3][21]_reg/D``
+     - ``u_lookup.word_b[1]_reg/Q``
+     - 0.559
+     - 0.559
+   * - ``u_transform_b.product[3][20]_reg/D``
+     - ``u_lookup.word_b[1]_reg/Q``
+     - 0.563
+     - 0.563
+   * - ``u_transform_b.product[3][18]_reg/D``
+     - ``u_lookup.word_b[1]_reg/Q``
+     - 0.573
+     - 0.573
+
+The script's verdict: ``COMPARE PASS: 0 of 10 endpoints differ by more than
+0.050 ns or are missing``.
+
+Register paths agree to the picosecond. Paths from input ports read about
+0.11 ns harsher in the flow, since the port delays refer to the register
+nearest the mean clock arrival, which the flow picks with all three corners
+loaded and sign-off with one; none is among the ten worst.
+
+The launch of release 1.1's worst path, ``u_lookup.word_a[4]_reg``, now
+drives a buffer and four gates, and its worst path reads +0.850 ns. The
+worst path is transform B's partial product from ``u_lookup.word_b[1]_reg``
+(20.6 fF on two loads), +0.180 ns, read alike by the flow and sign-off.
+
+Judged point and figures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage's incremental global route after setup and hold repair in
+the eighth whole run (2,244 hold buffers at the tree, 2 at the route stage;
+6 extra iterations at the first global route and none after this one)::
+
+   [INFO GRT-0009] rerouting 686 nets.
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          172138         85543           49.69%             0 /  0 /  0
+   Metal3          438274        217035           49.52%             0 /  0 /  0
+   Metal4          454423         71422           15.72%             0 /  0 /  0
+   Metal5          632021        102224           16.17%             0 /  0 /  0
+   Total          1696856        476224           28.07%             0 /  0 /  0
+
+Sign-off figures of release 1.1's derivative (seventh whole run) and of
+this one (eighth whole run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - placed cells, cell area
+     - 64,742, 944,956 um2
+     - 66,457 (1,254 spares, 1.9%), 972,734 um2
+   * - utilization (cells and macros over the core)
+     - 75.61%
+     - 76.26%
+   * - wire length, vias
+     - 3,479,351 um, 447,441
+     - 3,497,109 um, 455,005
+   * - setup, slow, func and shift
+     - +0.057 ns, +1.086 ns
+     - +0.180 ns, +1.705 ns
+   * - hold, fast, typ, slow
+     - +0.075, +0.142, +0.245 ns
+     - +0.081, +0.184, +0.277 ns
+   * - flow's final reading of setup and hold
+     - +0.368 ns, +0.053 ns
+     - +0.180 ns, +0.081 ns
+   * - clock skew, port skew, clock slew
+     - 0.667 ns, 0.226 ns, 115 ps
+     - 0.559 ns, 0.332 ns, 92 ps
+   * - SRAM clock lead, slow
+     - 0.659 to 0.827 ns
+     - 0.665 to 0.788 ns
+   * - power on the workload (typ)
+     - 161.1 mW (80.9 SRAMs, 25.7 clock)
+     - 163.5 mW (80.9 SRAMs, 27.3 clock)
+   * - static IR drop, VSS and VDD
+     - 0.119%, 0.064%
+     - 0.140%, 0.064%
+   * - DRC, LVS
+     - 0 markers of 862 rules, 155,467 instances
+     - 0 markers of 862 rules, 154,731 instances
+
+The 2,246 hold buffers (release 1.1: 1,927) come from the larger hold
+margin and from reading hold with sign-off's Liberty; the derivative's
+own floorplan and layout checks still judge utilization against release
+1.1's first figures (73.6% placed, 75.61% routed), within 2 points.

@@ -186,6 +186,53 @@ Runs
      - 0
      - 0 (DRC and LVS pass, all three)
      - base and ECO as the sixth run; compact 75.61%
+   * - compact derivative with spares, trial 1
+     - 9e5712d
+     - GDS; trial sign-off failed slack only
+     - -0.150 (sign-off, slow; ``apb_enable`` to ``apb_slverr``)
+     - -0.150
+     - +0.049 (fast, under 0.05)
+     - 0 (6 extra iterations; none at the incremental route)
+     - 0 (DRC and LVS pass)
+     - 962,278 um2, 76.01%
+   * - metal-only ECO on trial 1
+     - 86360ac
+     - GDS; trial sign-off failed slack (trial 1's) and fanout
+     - -0.150 (sign-off, slow)
+     - -0.150
+     - +0.049 (fast)
+     - 0
+     - 0 (DRC and LVS pass; 0 cells changed)
+     - 84 spares used, 131 nets rerouted
+   * - compact derivative with spares, trial 4
+     - 373e590
+     - GDS (flow only)
+     - -0.629 (flow, final; ``apb_sel`` to ``apb_slverr``)
+     - -0.629
+     - +0.073 (flow, final)
+     - 0
+     - 0 (router)
+     -
+   * - compact derivative with spares, trial 5
+     - 9df3a7b
+     - GDS; trial sign-off of timing
+     - +0.180 (sign-off and flow, slow)
+     - 0.000
+     - +0.081 (sign-off and flow, fast)
+     - 0 (6 extra iterations; none at the incremental route)
+     - 0 (router)
+     -
+   * - eighth whole run
+     - 8fe6507
+     - GDS and whole sign-off of all four revisions from a clean clone
+     - +0.639 base, +0.640 ECO, +0.180 compact and metal-only (sign-off,
+       slow)
+     - 0.000
+     - +0.086 base and ECO, +0.081 compact, +0.083 metal-only (fast)
+     - 0
+     - 0 (DRC and LVS pass, all four)
+     - base and ECO as release 1.0; compact 76.26% with 1,254 spares;
+       metal-only 0 cells changed, 82 spares used
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),
@@ -194,7 +241,8 @@ Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``closure.rst`` (the review of the landed base: clock tree, hold margin
 and the ECO trial), ``eco.rst`` (the ECO revision on the frozen base),
 ``paths.rst`` (the worst paths of each mode), ``compact.rst`` (the
-compact derivative's outline, floorplan attempts and figures), and
+compact derivative's outline, floorplan attempts, spare cells, trial runs
+and figures), ``compact_eco.rst`` (the metal-only ECO), and
 ``signoff.csv`` (the figures that the sign-off command's record check
 compares with; written by ``make signoff SIGNOFF_FLAGS=--record``, not by
 hand).

@@ -438,3 +438,70 @@ in 892, 983 and 689 s. The record check compared 19, 20 and 17 figures with
 ``runs/signoff.csv``, all within 2%. The release runs' DRC deck ran 590
 rules (the kit's extra rules are left out over 10,000 cells), and each run
 notes that density was not checked.
+
+Eighth whole run (commit 8fe6507)
+---------------------------------
+
+The first run with all four revisions: the base, the ECO revision on the
+base's final database, the compact derivative re-laid with spare cells and
+with the flow reading timing as sign-off does, and the metal-only revision
+on the derivative's final database. The shared scripts changed where the
+derivative names its own repair settings (Liberty, capacitance scaling,
+margins, pclk hold uncertainty), where the stitch stage inserts spares if
+the settings ask for them, and in the final report, which now reads the
+extraction scaled a corner. The base's and the ECO revision's final DEF
+files are byte for byte the seventh run's and the sixth's (release 1.0).
+The derivative's DEF is byte for byte that of trial 5 (runs, Compact
+derivative).
+
+The derivative's flow and its metal-only stage ran beside the base's flow
+and the ECO stage: the base reached GDS 31.5 minutes in, the derivative
+33 minutes, the metal-only stage (after the reference synthesis of the
+saturated sources) ended 46 minutes in and the ECO stage 46 minutes in. The
+base and the ECO revision were then signed off side by side (49 minutes),
+then the derivative and the metal-only revision (40.5 minutes) while the
+own scripts ran on the first pair, then the own scripts on the second pair
+(11 minutes). ``make signoff`` ended after 8,844 s with exit 0.
+
+Verdicts::
+
+   SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-compact-eco: 31 passed; not applicable: rebuilt, levels, record
+
+Every own script passed on all four revisions: four-state, scan shift,
+clock lead, layout, bank loop, feed points and pin order; on the derivative
+its floorplan check and the spare and reach checks; on the metal-only
+revision the spare check with its list of used spares, the reach check and
+the chain comparison with the derivative's netlist. The base's figures and
+the ECO revision's equal the seventh run's. The clock lead::
+
+   INFO lead func slow: SRAM clock pins lead the registers by 0.665 to 0.788 ns, wanted 0.8 +- 0.2 ns   (compact)
+   INFO lead func slow: SRAM clock pins lead the registers by 0.666 to 0.788 ns, wanted 0.8 +- 0.2 ns   (metal-only)
+
+The metal-only revision's faults check planted six faults of the saturated
+flag, and each failed the bench; its ``[frozen]`` check found no change of
+base layers, ports, pins, pin order, outline or clock tree.
+
+In the same build folder, ``make compact-cases`` failed every check on its
+bad input as it must: the floorplan and layout checks on a die 10.08 um over
+the slot, the spare check on a resized and a moved spare (``FAIL master:
+spare_g000_inv_0``, ``FAIL place: spare_g000_buf_0``), and the reach check
+without cluster ``g031`` (369 cells over reach). ``make ci`` passed on a
+clean clone of this commit with an empty HOME (612 s).
+
+At commit 43baca3 (this run's ``runs/signoff.csv``, no other change), in
+the same build folder, ``signoff run CONFIG --release --out
+build/signoff-release/NAME`` gave, two at a time::
+
+   SIGNOFF PASS lmh-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lmh-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lmh-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lmh-compact-eco: 32 passed; not applicable: rebuilt, levels
+
+in 897, 931, 810 and 930 s. The record check compared 19, 20, 19 and 19
+figures with ``runs/signoff.csv``, all within 2%. The release runs' DRC
+deck ran 590 rules, and each run notes that density was not checked.
+``make views`` wrote all four revisions' views beside them (exit 0, 738 s
+at 4 threads).

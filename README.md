@@ -12,17 +12,21 @@ APB on `pclk`.
 ![routed layout](runs/layout.png)
 
 The picture is the cell density of the base's routed database from the
-seventh whole run (commit 1b9a615; the same layout as the sixth run's),
+eighth whole run (commit 8fe6507; the same layout as release 1.0's),
 written by `make layout-png` (`scripts/layout_png.py`);
-`runs/layout_eco.png` is the ECO revision's, and `runs/layout_compact.png`
-the compact derivative's from the same run.
+`runs/layout_eco.png` is the ECO revision's and `runs/layout_compact.png`
+the compact derivative's from the same run. The metal-only revision has the
+derivative's cells and places, so its picture is the derivative's.
 
-The block comes in three revisions. The base keeps signed bins that
+The block comes in four revisions. The base keeps signed bins that
 saturate both ways. The ECO revision, made as an ECO on the base's final
 database, holds at zero any bin that a delayed event would take below zero
 and sets the sticky `STATUS[3]` (`floored`). The compact derivative carries
 the ECO revision's function, laid out anew by the whole flow in a second
-chip's slot of at most 2,900 x 1,500 um (`runs/compact.rst`).
+chip's slot of at most 2,900 x 1,500 um, with 1,254 spare cells in 57
+clusters (`runs/compact.rst`). The metal-only revision adds the sticky
+`STATUS[4]` (`saturated`) to the derivative from 82 of those spares by
+metal and vias alone (`runs/compact_eco.rst`).
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the chip-level notes in `doc/integration.rst`, and the
@@ -30,45 +34,47 @@ design review is in `doc/design_review.rst`.
 
 ## Status
 
-All three revisions are signed off. The seventh whole run (`make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 1b9a615, empty
-build folder and HOME, 8,475 s, exit 0) gave
+All four revisions are signed off. The eighth whole run (`make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 8fe6507, empty
+build folder and HOME, 8,844 s, exit 0) gave
 
     SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lmh-compact-eco: 31 passed; not applicable: rebuilt, levels, record
 
-with DRC and LVS in each, and every own script passed on all three
+with DRC and LVS in each, and every own script passed on all four
 (`runs/whole_runs.rst`). The base's and the ECO revision's final DEF files
-are byte for byte the sixth whole run's, so release 1.0's layout stands
-unchanged. The figures below are from the seventh run and are the ones in
+are byte for byte release 1.0's, and their figures are the seventh run's.
+The figures below are from the eighth run and are the ones in
 `runs/signoff.csv`. There is one level, so flat timing is the level's own
 timing.
 
-| target | specification | base (1b9a615) | ECO revision (1b9a615) | compact derivative (1b9a615) |
-|---|---|---|---|---|
-| throughput | one event a cycle | 100 accepted events per 100 cycles | same | same |
-| bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (with `test=floor`); 100%; 29 of 30 and 20 of 20 | as the ECO revision |
-| gate-level bench | pass | pass | pass | pass |
-| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 64,742 placed |
-| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.057 ns func, +1.086 ns shift |
-| hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.075, +0.142, +0.245 ns |
-| bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +1.900 ns on the loop at slow, +1.304 ns on every path the check reads (`make check-loop-compact`) |
-| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.667 ns, port skew 0.226 ns, clock slew 115 ps |
-| SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.659 to 0.827 ns |
-| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um (4,349,520 um2), 75.61% |
-| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.119% (VSS), 0.064% (VDD) at its own feed points |
-| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 161.1 mW (80.9 mW SRAMs, 25.7 mW clock) |
-| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 155,467 instances) |
-| electrical | slew, capacitance, fanout | pass | pass | pass |
-| equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL | pass against the patched RTL |
+| target | specification | base | ECO revision | compact derivative | metal-only revision |
+|---|---|---|---|---|---|
+| throughput | one event a cycle | 100 accepted events per 100 cycles | same | same | same |
+| bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (with `test=floor`); 100%; 29 of 30 and 20 of 20 | as the ECO revision | pass (the flag's tests in `test=floor`); 100%; 29 of 30 and 20 of 20; 6 of 6 planted faults of the flag fail the bench |
+| gate-level bench | pass | pass | pass | pass | pass |
+| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 66,457 placed with 1,254 spares | none added, removed, moved or resized; 82 spares used; 57,399 synthesized in the reference |
+| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.180 ns func, +1.705 ns shift | +0.180 ns func, +1.675 ns shift |
+| hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.081, +0.184, +0.277 ns | +0.083, +0.184, +0.278 ns |
+| bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +2.152 ns and +1.493 ns (`make check-loop-compact`) | met, +2.140 ns and +1.493 ns (`make check-loop-compact-eco`) |
+| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.559 ns, port skew 0.332 ns, clock slew 92 ps | pass: skew 0.563 ns, port skew 0.332 ns, clock slew 92 ps; tree unchanged ([frozen]) |
+| SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.665 to 0.788 ns | 0.666 to 0.788 ns |
+| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um, 76.26%; release 1.1's pins, pin order and feed points | met; base layers, ports, pins, pin order and outline unchanged ([frozen]) |
+| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.140% (VSS), 0.064% (VDD) at its own feed points | 0.140%, 0.064% |
+| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) |
+| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 154,731 instances) | clean (0 markers of 862 rules; LVS 154,731 instances; no cell added for antennas) |
+| electrical | slew, capacitance, fanout | pass | pass | pass | pass |
+| equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL | pass against the patched RTL | pass against the resynthesised patched RTL |
 
 **Freeze.** The netlist and layout freeze of release 1.0 is the sixth
 whole run at commit 77b5782. The ECO revision starts from that run's final
 base database, which `make` rebuilds from the frozen RTL and scripts; the
-seventh run rebuilt both to the same DEF files. A later change to the base
-needs a reason from a report, a review or a failing test, written in
-`runs/`. The compact derivative's layout is the seventh run's.
+seventh and eighth runs rebuilt both to the same DEF files. A later change
+to the base needs a reason from a report, a review or a failing test,
+written in `runs/`. The compact derivative's layout is the eighth run's,
+and replaces release 1.1's; the metal-only revision starts from it.
 
 **Release 1.0** is commit 76f809e (no tag has landed): at that commit
 `signoff run --release` passed for both configurations (`SIGNOFF PASS
@@ -78,22 +84,31 @@ views. Its locked files and their hashes are in `RELEASE.md`, since the
 lock now also holds the derivative's limits.
 
 **Release 1.1** is commit 438ccd8 (no tag has landed), which records the
-seventh whole run: at that commit, in the whole run's build folder,
-`signoff run --release` passed for all three configurations (`SIGNOFF PASS
-lmh-base: 30 passed`, `SIGNOFF PASS lmh-eco: 31 passed`, `SIGNOFF PASS lmh-compact: 30 passed`,
-the record check within 2% of `runs/signoff.csv`), and `make views` wrote
-all three revisions' views. The release note is `RELEASE.md`.
+seventh whole run; it stays buildable at that commit, and its derivative's
+layout is replaced by release 1.2's. The release note is `RELEASE.md`.
+
+**Release 1.2** is commit 43baca3 (no tag has landed), which records the
+eighth whole run: at that commit, in the whole run's build folder,
+`signoff run --release` passed for all four configurations (`SIGNOFF PASS
+lmh-base: 30 passed`, `lmh-eco: 31 passed`, `lmh-compact: 30 passed`,
+`lmh-compact-eco: 32 passed`, the record check within 2% of
+`runs/signoff.csv`), and `make views` wrote all four revisions' views. The
+release note is `RELEASE.md`.
+
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI
-for both functions; the Murphi models; the constraints of both modes; the
-flow from synthesis to GDS at the frozen outline with scan stitching, clock
-nets held to 8 loads, the SRAM clock lead, buffers at every SRAM signal pin
-and antenna repair; the SRAM enables held in scan shift; hold of at least
-0.05 ns at every corner; the ECO revision's patches, synthesis, layout
-stage and sign-off configuration; the compact derivative's configuration,
-floorplan, feed points, event pin table, own checks and views; `make
-signoff` for all three revisions from a clean checkout; the hand-off views
+for all three functions, with planted faults of the saturated flag; the
+Murphi models; the constraints of both modes; the flow from synthesis to GDS
+at the frozen outline with scan stitching, clock nets held to 8 loads, the
+SRAM clock lead, buffers at every SRAM signal pin and antenna repair; the
+SRAM enables held in scan shift; hold of at least 0.05 ns at every corner;
+the ECO revision's patches, synthesis, layout stage and sign-off
+configuration; the compact derivative's configuration, floorplan, feed
+points, event pin table, spare cells, own checks and views; the flow's
+timing read as sign-off reads it on the derivative; the metal-only
+revision's patches, stage, configuration, own checks and views; `make
+signoff` for all four revisions from a clean checkout; the hand-off views
 (`make views`) and the event-pin tables.
 
 Open: nothing of the specification's targets. No item is pending, and
@@ -128,26 +143,43 @@ Known weaknesses:
   low layer adjustments (Metal3 0.3) and extra iterations to clear it (4 in
   the base, 6 in the derivative at the first global route, none at the
   incremental route after hold repair).
-* The compact derivative meets setup by only +0.057 ns at slow: the lookup
-  word register `u_lookup.word_a[4]_reg` (`sg13g2_sdfrbpq_1`) drives
-  192.5 fF with a 1.21 ns slew into transform A's first partial products.
-  The flow's own final report read +0.368 ns on the same path group, so its
-  repair stopped with that margin; sign-off's extraction is the figure that
-  counts. Nothing was changed after the run to widen it.
+* The derivative's flow reads register paths as sign-off does, to the
+  picosecond on the ten worst, but paths from input ports about 0.11 ns
+  harsher, since the flow picks the port delays' reference register with
+  all three corners loaded and sign-off with one. The base and the ECO
+  revision keep release 1.0's flow settings, so their final report, with
+  the kit's Liberty and now the scaled extraction, reads setup up to 0.32 ns
+  harsher than sign-off (+0.507 against +0.639 ns in the eighth whole run).
+* The derivative meets setup by +0.180 ns at slow (transform B's partial
+  products from the lookup's word register), less than release 1.0's
+  +0.639 ns, and its spare reach is stated as 160 um: the grid gives
+  148 um, and the worst cell is 150 um from its cluster's legal centre.
+  Cells in the channel between the tables, which has no cluster, are up to
+  245 um from one.
+* Sign-off's drawn mutants seldom fall in the saturated flag's few lines
+  (none of 50, nor of three more draws), so its logic is held by six
+  planted faults instead (`tests/cases/saturated_fault.sh`, the faults
+  check), each of which fails the bench. The bench allows 12 runs and the
+  ECO revision already has 12, so the flag's tests run inside `test=floor`.
+* The metal-only revision's clamp taps add 80 to 290 um of wire and one
+  buffer pin to each bank's one-cycle loop, since the bank clusters stand
+  at the mean place of each bank's cells; the loop check reads +2.140 ns on
+  the loop at slow against the derivative's +2.152 ns.
 * The route stage's hold repair puts a delay cell on some input port paths:
   the worst setup path is now `ev_data[32]`, +0.639 ns at slow, with a
   1.270 ns hold cell ahead of its input buffer.
-* The flow's own final timing report, with all three corners loaded and the
-  nominal extraction, reads hold a little worse than sign-off (for example
-  -0.023 ns against +0.010 ns on the first whole run); sign-off's figure,
-  one corner at a time, is the one that counts.
+* The base's flow report, with all three corners loaded, reads hold a
+  little worse than sign-off (+0.063 against +0.086 ns at fast in the
+  eighth whole run); sign-off's figure, one corner at a time, is the one
+  that counts.
 * The ECO stage puts the flag register on the nearest ungated leaf with
   at least 20 ps of slew headroom at every corner (30.8 ps left), not on
   the leaf with the most headroom (94.3 ps, 16 um further).
 * `make signoff` runs two sign-off runs side by side, which takes most of
   the machine's 47 GB; with a third sign-off run on the machine, one was
-  killed by the memory limit. The compact derivative's sign-off therefore
-  waits for the pair, which lengthens the whole run.
+  killed by the memory limit. The derivative and the metal-only revision
+  are therefore signed off after the base and the ECO revision, which
+  lengthens the whole run.
 * `tests/scan/sram_macros.sv` repeats its port logic for the two SRAM
   models.
 * Sign-off's DRC notes that density was not checked. The block has filler

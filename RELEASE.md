@@ -1,5 +1,80 @@
 # lmh releases
 
+## Release 1.2
+
+Release commit: **43baca3**. No tag has landed; the release is named by
+its commit.
+
+Release 1.2 holds four configurations. Release 1.0's two stand unchanged
+(the base's and the ECO revision's final DEF files are byte for byte
+release 1.0's). The compact derivative is laid out anew and replaces
+release 1.1's layout; release 1.1 stays buildable at its commit.
+
+* **compact derivative** (`signoff/lmh-compact.toml`, name `lmh-compact`):
+  release 1.1's outline, pins, pin order, grid and feed points, now with
+  1,254 spare cells in 57 clusters, and laid out by a flow that reads
+  timing as sign-off does.
+* **metal-only revision** (`signoff/lmh-compact-eco.toml`, name
+  `lmh-compact-eco`): the sticky `STATUS[4]` (`saturated`) wired from 84
+  of the derivative's spares by metal and vias alone; no cell added,
+  removed, moved or resized.
+
+How it was signed off:
+
+* The eighth whole run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+  on a fresh clone of commit 8fe6507 with an empty build folder and an
+  empty HOME, built all four revisions from RTL to GDS and gave
+
+      SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+      SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+      SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+      SIGNOFF PASS lmh-compact-eco: 31 passed; not applicable: rebuilt, levels, record
+
+  with every own script passing on all four (8,844 s, exit 0), never
+  more than two sign-off runs at once. The base's and the ECO revision's
+  final DEF files are byte for byte release 1.0's. Its figures are in
+  `runs/signoff.csv`. The release commit adds only that file to 8fe6507;
+  the commits after it hold documents and run records.
+
+* At the release commit, in the same build folder, `signoff run CONFIG
+  --release --out build/signoff-release/NAME` gave, two at a time (the base
+  and the ECO revision, then the derivative and the metal-only revision),
+
+      SIGNOFF PASS lmh-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS lmh-eco: 31 passed; not applicable: rebuilt, levels, faults
+      SIGNOFF PASS lmh-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS lmh-compact-eco: 32 passed; not applicable: rebuilt, levels
+
+  in 897, 931, 810 and 930 s, with the record check comparing 19, 20, 19
+  and 19 figures with `runs/signoff.csv`, all within 2%. In a release of
+  over 10,000 cells the command leaves the kit's extra DRC rules out (its
+  note says so): the release runs' deck ran 590 rules, the whole run's 862.
+  Each run notes that density was not checked; the block has filler cells
+  and no metal or active fill (README, Known weaknesses).
+* `make views` in that build folder wrote all four revisions' hand-off
+  views (exit 0, 738 s at 4 threads, beside the release runs): for each,
+  three Liberty models (one session a corner), three SPEF files from its
+  sign-off extraction, two SDC files, the abstract LEF, the netlist and the
+  GDS, in `build/views/{base,eco,compact,compact-eco}/`. The metal-only
+  revision's LEF and SDC files are byte for byte the derivative's.
+
+| item | compact derivative | metal-only revision |
+|---|---|---|
+| setup, slow | +0.180 ns func, +1.705 ns shift | +0.180 ns func, +1.675 ns shift |
+| hold, fast, typ, slow | +0.081, +0.184, +0.277 ns | +0.083, +0.184, +0.278 ns |
+| clock skew, port skew, clock slew | 0.559 ns, 0.332 ns, 92 ps | 0.563 ns, 0.332 ns, 92 ps |
+| SRAM clock lead, slow | 0.665 to 0.788 ns | 0.666 to 0.788 ns |
+| power on the workload | 163.5 mW | 163.5 mW |
+| static IR drop | 0.140% | 0.140% |
+| DRC, LVS | 0 markers of 862 rules, clean | 0 markers of 862 rules, clean |
+| die, utilization | 2899.68 x 1500.00 um, 76.26% | the derivative's |
+| cells | 66,457 placed, 1,254 of them spares | no cell added, removed, moved or resized; 82 spares used |
+
+The derivative's feed points (`signoff/lmh-compact.feed.toml`) and event
+pin table (`doc/event_pins_compact.rst`) are release 1.1's and go with both
+revisions' views, with the integration notes' sections Compact derivative
+and Metal-only revision. Known weaknesses are in the README.
+
 ## Release 1.1
 
 Release commit: **438ccd8**. No tag has landed; the release is named by
