@@ -108,9 +108,10 @@ Routing
 -------
 
 Wires of every net whose pins changed are taken off and the touched nets
-routed again incrementally: 119 nets by the stage's count, 71 of them
-with a spare on them, 12,144 um of their routed wire in all. Sign-off counts
-131 nets rerouted, since the router also moved neighbouring wires.
+routed again incrementally: 119 nets by the stage's count, 70 of them
+with a spare on them, 12,144 um of routed wire in all on those 70.
+Sign-off counts 139 nets rerouted, since the router also moved
+neighbouring wires.
 
 The longest touched nets, routed (``report_wire_length`` on the final
 database):
@@ -156,9 +157,9 @@ the next free diode and was routed again. The stage ended with 0 router
 violations and 0 nets over the ratio, and sign-off's antenna check passed
 with no cell added.
 
-The clamp selects of banks 1, 2, 4 and 6 gained 230 to 290 um of wire to
-their clusters' buffers, since the clusters stand at the mean place of each
-bank's cells rather than at the loop. The loop check reads +2.140 ns on the
+The clamp selects of banks 1, 2, 4 and 6 are 230 to 290 um long with their
+taps, since the bank clusters stand at the mean place of each bank's cells
+rather than at the loop. The loop check reads +2.140 ns on the
 loops at slow, against the derivative's +2.152 ns.
 
 Timing

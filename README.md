@@ -161,9 +161,9 @@ Known weaknesses:
   planted faults instead (`tests/cases/saturated_fault.sh`, the faults
   check), each of which fails the bench. The bench allows 12 runs and the
   ECO revision already has 12, so the flag's tests run inside `test=floor`.
-* The metal-only revision's clamp taps add 80 to 290 um of wire and one
-  buffer pin to each bank's one-cycle loop, since the bank clusters stand
-  at the mean place of each bank's cells; the loop check reads +2.140 ns on
+* The metal-only revision's clamp taps put one buffer pin on each bank's
+  one-cycle loop, and its clamp selects are 80 to 290 um long with them,
+  since the bank clusters stand at the mean place of each bank's cells; the loop check reads +2.140 ns on
   the loop at slow against the derivative's +2.152 ns.
 * The route stage's hold repair puts a delay cell on some input port paths:
   the worst setup path is now `ev_data[32]`, +0.639 ns at slow, with a
