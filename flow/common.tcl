@@ -59,7 +59,7 @@ proc set_parasitics {} {
 }
 
 proc read_constraints {} {
-  read_sdc $::flow_dir/lmh_func.sdc
+  read_sdc $::func_sdc
   # The flow leaves scan_en free, so that the scan enable net is buffered and shift paths get hold repair.
   # scan_mode stays held: it is static in every mode, and timing it against the functional clock would
   # show its reset bypass as a false 10 ns path.

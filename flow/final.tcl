@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 read_corners
 read_db $build_dir/7_route.odb
-read_sdc $flow_dir/lmh_func.sdc
+read_sdc $func_sdc
 set_parasitics
 
 # FILL

@@ -203,4 +203,4 @@ save_checkpoint 5_place.odb
 
 # SHIFT MODE
 # The shift constraints are read once on the saved design, so that the log check also sees their names.
-read_sdc $flow_dir/lmh_shift.sdc
+read_sdc $shift_sdc

@@ -34,9 +34,26 @@ set corner_rc_scale {slow 1.1 typ 1.0 fast 0.9}
 # Sign-off extracts at the kit's nominal rules and scales capacitance alone by corner.
 set extraction_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
+# CLOCK GRADE
+# LMH_GRADE picks the SDC pair, and the functional one gives the clk_core period to synthesis and the checks.
+# The 10 ns grade of releases 1.0 to 1.2 is the default.
+set grade base
+if {[info exists ::env(LMH_GRADE)] && $::env(LMH_GRADE) ne ""} {
+  set grade $::env(LMH_GRADE)
+}
+set grade_sdc_prefix [expr {$grade eq "base" ? "lmh_" : "lmh_${grade}_"}]
+set func_sdc [file join [file dirname [info script]] ${grade_sdc_prefix}func.sdc]
+set shift_sdc [file join [file dirname [info script]] ${grade_sdc_prefix}shift.sdc]
+set sdc_channel [open $func_sdc]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {![regexp -line {^create_clock -name clk_core -period ([0-9.]+) } $sdc_text -> core_period]} {
+  error "$func_sdc: no clk_core period"
+}
+
 # SYNTHESIS
 set top lmh_top
-set synth_period_ps 10000
+set synth_period_ps [expr {round($core_period * 1000)}]
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

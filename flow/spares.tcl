@@ -154,21 +154,43 @@ set channel_y [expr {([lindex $channel 1] + [lindex $channel 3]) / 2}]
 lappend points channel_west channel [expr {([$core xMin] + [lindex $channel 0]) / 2}] $channel_y
 lappend points channel_east channel [expr {[lindex $channel 2] + [ord::microns_to_dbu $spare_cluster_width]}] $channel_y
 
-foreach {name prefix} $spare_units {
+proc unit_point {name prefixes} {
+  global block
   set count 0
   set x 0
   set y 0
   foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] != 0 || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set found 0
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
+        set found 1
+      }
+    }
+    if {!$found} continue
     lassign [$inst getLocation] left bottom
     incr x $left
     incr y $bottom
     incr count
   }
   if {$count == 0} {
-    error "spares: no cell of $name starts with $prefix"
+    error "spares: no cell of $name starts with [join $prefixes { or }]"
   }
-  lappend points $name unit [expr {$x / $count}] [expr {$y / $count}]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+foreach {name prefix} $spare_units {
+  lappend points $name unit {*}[unit_point $name [list $prefix]]
+}
+
+# The loop's gates lose their names in synthesis, so a bank's loop is found from its forward and write data
+# registers, which stand at either end of it.
+if {[info exists spare_loop_banks]} {
+  foreach bank $spare_loop_banks {
+    set unit "gen_bank\\\[$bank\\\].u_bank."
+    set prefixes [list "${unit}forward_one\\\[" "${unit}u_sram.write_data\\\["]
+    lappend points bank$bank loop {*}[unit_point bank$bank $prefixes]
+  }
 }
 
 # TIE NETS

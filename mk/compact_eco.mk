@@ -13,7 +13,7 @@ LMH_COMPACT_ECO_INPUTS := $(LMH_COMPACT_BUILD)/8_final.odb $(LMH_COMPACT_BUILD)/
 $(LMH_COMPACT_ECO_BUILD)/stamps/synth.sha256: $(COMPACT_ECO_SOURCE_DIR)/design.json flow/synth.tcl flow/abc.script \
   flow/settings.tcl lmh-always
 	@mkdir -p $(@D)
-	@new=$@.$$$$.new; sha256sum $(LMH_COMPACT_ECO_RTL) flow/synth.tcl flow/abc.script flow/settings.tcl > $$new; \
+	@new=$@.$$$$.new; sha256sum $(LMH_COMPACT_ECO_RTL) flow/synth.tcl flow/abc.script flow/settings.tcl flow/lmh_func.sdc > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(eval $(call lmh_stamp,metal_eco,$(LMH_COMPACT_ECO_INPUTS),$(LMH_COMPACT_ECO_BUILD)))

@@ -14,7 +14,7 @@ LMH_ECO_INPUTS := $(LMH_BUILD)/8_final.odb $(LMH_BUILD)/8_final.spef $(LMH_ECO_B
 # Each step reruns when the hash of its inputs changes, never for a date alone.
 $(LMH_ECO_BUILD)/stamps/synth.sha256: $(ECO_SOURCE_DIR)/design.json flow/synth.tcl flow/abc.script flow/settings.tcl lmh-always
 	@mkdir -p $(@D)
-	@new=$@.$$$$.new; sha256sum $(LMH_ECO_RTL) flow/synth.tcl flow/abc.script flow/settings.tcl > $$new; \
+	@new=$@.$$$$.new; sha256sum $(LMH_ECO_RTL) flow/synth.tcl flow/abc.script flow/settings.tcl flow/lmh_func.sdc > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(eval $(call lmh_stamp,eco_cones,$(LMH_BUILD)/1_synth.v $(LMH_ECO_BUILD)/1_synth.v scripts/eco_cones.py,$(LMH_ECO_BUILD)))

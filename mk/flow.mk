@@ -8,10 +8,13 @@ LMH_LAYOUT_SETTINGS ?=
 LMH_FEED_FILE ?= signoff/lmh.feed.toml
 LMH_FEED_PREFIX ?=
 LMH_CHECK_SETTINGS ?=
+# The clock grade selects the clk_core period and the SDC pair (flow/settings.tcl).
+LMH_GRADE ?= base
+LMH_SDC_PREFIX := flow/lmh_$(if $(filter base,$(LMH_GRADE)),,$(LMH_GRADE)_)
+LMH_SDC := $(LMH_SDC_PREFIX)func.sdc $(LMH_SDC_PREFIX)shift.sdc
 LMH_OPENROAD = LMH_BUILD=$(LMH_BUILD) LMH_LAYOUT_SETTINGS=$(LMH_LAYOUT_SETTINGS) LMH_CHECK_SETTINGS=$(LMH_CHECK_SETTINGS) \
-  THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
-LMH_SDC := flow/lmh_func.sdc flow/lmh_shift.sdc
-LMH_COMMON := flow/settings.tcl flow/layout_settings.tcl flow/common.tcl $(LMH_SDC) $(LMH_LAYOUT_SETTINGS)
+  LMH_GRADE=$(LMH_GRADE) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
+LMH_COMMON := flow/settings.tcl flow/layout_settings.tcl flow/layout_shared.tcl flow/common.tcl $(LMH_SDC) $(LMH_LAYOUT_SETTINGS)
 
 # A constraint that names nothing shows only as an STA warning, so every stage log is searched for one.
 define lmh_log_check
@@ -32,7 +35,8 @@ endef
 .PHONY: lmh-always
 lmh-always:
 
-$(eval $(call lmh_stamp,synth,$(LMH_RTL) flow/synth.tcl flow/abc.script flow/settings.tcl))
+# Synthesis takes the clk_core period from the grade's functional SDC.
+$(eval $(call lmh_stamp,synth,$(LMH_RTL) flow/synth.tcl flow/abc.script flow/settings.tcl $(LMH_SDC_PREFIX)func.sdc))
 $(eval $(call lmh_stamp,floorplan,$(LMH_BUILD)/1_synth.v flow/floorplan.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,scan,$(LMH_BUILD)/2_floorplan.odb flow/scan_replace.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,pdn,$(LMH_BUILD)/3_scan.odb flow/pdn.tcl $(LMH_COMMON)))
@@ -45,7 +49,7 @@ $(eval $(call lmh_stamp,final,$(LMH_BUILD)/7_route.odb flow/final.tcl flow/strea
 # STAGES
 $(LMH_BUILD)/1_synth.v: $(LMH_BUILD)/stamps/synth.sha256
 	@mkdir -p $(LMH_BUILD)/logs
-	TMPDIR=/tmp LMH_BUILD=$(LMH_BUILD) LMH_RTL_FILES="$(LMH_RTL)" \
+	TMPDIR=/tmp LMH_BUILD=$(LMH_BUILD) LMH_GRADE=$(LMH_GRADE) LMH_RTL_FILES="$(LMH_RTL)" \
 	  yosys -q -l $(LMH_BUILD)/logs/1_synth.log -c flow/synth.tcl
 	@touch $@
 

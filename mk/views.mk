@@ -2,7 +2,7 @@
 THREADS ?= 8
 LMH_BUILD ?= build/lmh
 LMH_VIEWS ?= build/views
-LMH_VIEWS_OPENROAD = THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
+LMH_VIEWS_OPENROAD = LMH_GRADE=$(LMH_GRADE) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
 LMH_VIEWS_CORNERS := slow typ fast
 LMH_VIEWS_SPEFS := slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef
 LMH_VIEWS_MODES := func shift
@@ -70,7 +70,7 @@ views-base views-eco views-compact views-compact-eco:
 	  LMH_PIN_PREFIX=$(VIEW_PIN_PREFIX)
 	rm -rf $(LMH_VIEWS)/$(VIEW_REVISION).partial
 	mkdir -p $(LMH_VIEWS)/$(VIEW_REVISION).partial $(LMH_VIEWS)/logs
-	grep -v '^set_driving_cell' flow/lmh_func.sdc > $(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc
+	grep -v '^set_driving_cell' $(LMH_SDC_PREFIX)func.sdc > $(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc
 	for corner in $(LMH_VIEWS_CORNERS); do \
 	  LMH_VIEW_CORNER=$$corner LMH_VIEW_DB=$(VIEW_DB) LMH_LAYOUT_SETTINGS=$(VIEW_SETTINGS) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
 	    LMH_VIEW_SDC=$(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
@@ -78,7 +78,7 @@ views-base views-eco views-compact views-compact-eco:
 	done
 	for mode in $(LMH_VIEWS_MODES); do \
 	  LMH_VIEW_MODE=$$mode LMH_VIEW_DB=$(VIEW_DB) LMH_LAYOUT_SETTINGS=$(VIEW_SETTINGS) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
-	    LMH_VIEW_SDC=flow/lmh_$$mode.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
+	    LMH_VIEW_SDC=$(LMH_SDC_PREFIX)$$mode.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
 	    $(LMH_VIEWS_OPENROAD) -log $(LMH_VIEWS)/logs/$(VIEW_REVISION)_$$mode.log flow/views.tcl || exit 1; \
 	done
 	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LMH_VIEWS)/logs/$(VIEW_REVISION)_*.log; then \

@@ -55,7 +55,7 @@ proc latency {pin} {
 
 # MODES
 foreach mode {func shift} {
-  read_sdc $flow_dir/lmh_$mode.sdc
+  read_sdc [set ${mode}_sdc]
   set registers [::clock_arrival::latencies [::clock_arrival::macros]]
   foreach corner $corners {
     # Register arrivals

@@ -22,11 +22,11 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc $flow_dir/lmh_func.sdc
+read_sdc $func_sdc
 if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CHECK_EXTRA_SDC)
 }
-set period 10.0
+set period $core_period
 set report_file [file join [file dirname $::env(CHECK_DB)] reports check_loop_path.txt]
 file mkdir [file dirname $report_file]
 
