@@ -1,6 +1,6 @@
 --- a/tb/lmh_tb.sv
 +++ b/tb/lmh_tb.sv
-@@ -185,6 +185,16 @@
+@@ -196,6 +196,16 @@
        return 32'(sum);
      endfunction
  
@@ -17,7 +17,7 @@
      static function automatic corners_t corners_of(input logic [47:0] word, input logic [31:0] entry_a,
                                              input logic [31:0] entry_b, input calibration_t calibration,
                                              input logic [143:0] coefficient);
-@@ -395,6 +405,11 @@
+@@ -437,6 +447,11 @@
    bit table_a_known [512];
    bit table_b_known [512];
  
@@ -29,7 +29,7 @@
    logic [31:0] count_accepted = 0;
    logic [31:0] count_delayed = 0;
    logic [31:0] count_dropped = 0;
-@@ -425,6 +440,21 @@
+@@ -467,6 +482,21 @@
      count_dropped = 0;
      count_marker = 0;
      counters_known = 1;
@@ -51,7 +51,7 @@
    endtask
  
    // REFERENCE ARITHMETIC
-@@ -490,13 +520,14 @@
+@@ -532,13 +562,14 @@
        bin_other[n] = 0;
        bin_state[n] = KNOWN;
      end
@@ -67,7 +67,7 @@
          bin_state[n] = bin_value[n] == bin_other[n] ? KNOWN : EITHER;
        end else if (bin_state[n] == EITHER)
          bin_state[n] = FREE;
-@@ -505,15 +536,30 @@
+@@ -547,15 +578,30 @@
        return;
      end
      if (bin_state[n] == KNOWN || bin_state[n] == EITHER) begin
@@ -100,7 +100,7 @@
            bin_apply(int'(entry.corners.bin[k]), entry.corners.value[k], certain);
          else if (bin_state[entry.corners.bin[k]] == EITHER || !certain)
            bin_state[entry.corners.bin[k]] = FREE;
-@@ -1062,9 +1108,17 @@
+@@ -1104,9 +1150,17 @@
  
    task automatic reg_check(input logic [12:0] address, input logic [31:0] expected, input logic [31:0] mask);
      logic [31:0] data;
@@ -120,7 +120,7 @@
    endtask
  
    task automatic write_error(input logic [12:0] address, input logic [31:0] data);
-@@ -1594,7 +1648,6 @@
+@@ -1636,7 +1690,6 @@
    task automatic test_bank_order();
      logic [47:0] spread, spread_delayed;
      corners_t corners;
@@ -128,7 +128,7 @@
      start('{16'd405, 16'd0, 16'd0, 8'd4, 12'd0}, 32);
      write_entry(ADDR_TABLE_A, 500, -100, 40);
      write_entry(ADDR_TABLE_B, 501, 100, 60);
-@@ -1618,7 +1671,7 @@
+@@ -1660,7 +1713,7 @@
      order_pattern(0);
      distance_patterns(spread, spread_delayed);
  
@@ -137,7 +137,7 @@
      axial_plane(2, 0);
      repeat (32900) send(centre_event(1));
      source_wait();
-@@ -1640,22 +1693,12 @@
+@@ -1682,22 +1735,12 @@
      // saturation, worked by hand from the order pattern
      if (readout_word[1 * 32 + 16] !== 32'h7FFE01FF)
        fail($sformatf("positive saturation: bin (16, 1, 0) reads %08h, expected 7FFE01FF", readout_word[48]));
@@ -164,7 +164,7 @@
  
      // bin centre
      if (plane_nonzero(6, 7) != 2 || readout_word[6 * 1024 + 16] !== 32'h100
-@@ -1694,13 +1737,18 @@
+@@ -1736,13 +1779,18 @@
        send(geometry_event(CASE_INTERIOR, 0, 1));
      source_wait();
  
@@ -186,7 +186,7 @@
        if (is_delayed)
          delayed++;
        else
-@@ -2814,6 +2862,159 @@
+@@ -2900,6 +2948,159 @@
      end
    endtask
  
@@ -346,7 +346,7 @@
    // MAIN
    bit test_go = 0;
  
-@@ -2889,7 +3090,7 @@
+@@ -2987,7 +3188,7 @@
      join_none
  
      if (!(test_name inside {"workload", "bank_order", "geometry", "readout", "apb_errors", "swap", "reset_core",
@@ -355,7 +355,7 @@
        fail($sformatf("unknown test %s", test_name));
      test_go = 1;
    end
-@@ -2905,5 +3106,6 @@
+@@ -3003,5 +3204,6 @@
    initial begin wait (test_go); if (test_name == "reset_apb") begin test_reset_apb(); pass(); end end
    initial begin wait (test_go); if (test_name == "reset_both") begin test_reset_both(); pass(); end end
    initial begin wait (test_go); if (test_name == "random") begin test_random(); pass(); end end

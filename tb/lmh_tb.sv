@@ -120,6 +120,8 @@ module lmh_tb;
   longint core_cycle = 0;                                 // index of the next clk_core edge
   longint pclk_cycle = 0;
   event core_sampled;
+  int common_core_cycles;                                 // clk_core cycles in the common period of both clocks
+  int common_pclk_cycles;
 
   // FAILURE AND PASS
   task automatic fail(input string message);
@@ -174,6 +176,15 @@ module lmh_tb;
       if (masked >= (64'sd1 <<< (bits - 1)))
         masked -= (64'sd1 <<< bits);
       return masked;
+    endfunction
+
+    static function automatic longint greatest_common_divisor(longint a, longint b);
+      while (b != 0) begin
+        longint rest = a % b;
+        a = b;
+        b = rest;
+      end
+      return a;
     endfunction
 
     static function automatic logic [31:0] saturate_add(input logic [31:0] bin_value, input logic [31:0] value);
@@ -361,12 +372,43 @@ module lmh_tb;
     #(pclk_drive_ns);
   endtask
 
-  // Both clocks repeat their relative phase every 50 ns. Aligning to that
-  // period makes the crossing latency of a transfer repeatable.
+  // Both clocks repeat their relative phase every common period. Aligning
+  // to it makes the crossing latency of a transfer repeatable.
   task automatic align_clocks();
     core_tick();
-    while (core_cycle % 5 != 0)
+    while (core_cycle % common_core_cycles != 0)
       core_tick();
+  endtask
+
+  // SWEEP COVERAGE
+  function automatic int common_phase(input longint edge_index);
+    return int'(edge_index % longint'(common_core_cycles));
+  endfunction
+
+  // fewest positions that any one row of a sweep reached
+  function automatic int fewest_reached(input bit reached [], input int rows);
+    int columns = reached.size() / rows;
+    int fewest = columns;
+    for (int row = 0; row < rows; row++) begin
+      int count = 0;
+      for (int column = 0; column < columns; column++)
+        count += reached[row * columns + column];
+      if (count < fewest)
+        fewest = count;
+    end
+    return fewest;
+  endfunction
+
+  function automatic string period_text();
+    if (longint'(period_ns * 1000.0) % 100 == 0)
+      return $sformatf("%0.1f ns", period_ns);
+    return $sformatf("%0.3f ns", period_ns);
+  endfunction
+
+  task automatic sweep_report(input string sweep, input int reached, input int wanted);
+    $display("BENCH INFO %s at %s", sweep, period_text());
+    if (reached < wanted)
+      fail($sformatf("bench: %s, %0d of %0d positions of the common period reached", sweep, reached, wanted));
   endtask
 
   // SOFTWARE VIEW OF THE BLOCK
@@ -2161,42 +2203,54 @@ module lmh_tb;
   // edge that captures the transfer. The core acts only if its core reset,
   // three edges behind core_rst_n, is still low before the action edge, and a
   // write it has acted on reaches the SRAM at the next edge even if the core
-  // reset acts there.
+  // reset acts there. The writes start on every clk_core edge of the common
+  // period, and each one's action edge is taken from the same write with no
+  // reset just before it.
   task automatic table_write_sweep();
     logic [31:0] data, value, read_a, read_b;
     logic [31:0] old [2];
     logic [31:0] read [2];
     bit error, lost, taken, read_error;
-    int action_offset, crystal, kind, refused_taken, changed;
+    int action_offset, crystal, kind, refused_taken, changed, written, phases, action_phases;
     longint first_edge, fall_edge;
     logic [12:0] base;
+    bit phase_reached [];
+    bit action_reached [];
     string pattern;
     refused_taken = 0;
-    for (int phase = 0; phase < 2; phase++) begin
-      // action edge of the same write with no reset
-      crystal = crystal_pool[phase];
-      value = crystal_entry(crystal, 415.0);
-      align_clocks();
-      core_ticks(3 * phase);
-      first_edge = core_cycle;
-      repeat (2) pclk_tick();
-      raw_access(1, ADDR_TABLE_BOTH | 13'(crystal << 2), value, data, error, lost);
-      if (error)
-        fail("table write with no reset ended with apb_slverr");
-      table_a[crystal] = value;
-      table_b[crystal] = value;
-      action_offset = int'(capture_cycle + 2 - first_edge);
-
+    written = 0;
+    phase_reached = new[13 * common_core_cycles];
+    action_reached = new[13 * common_core_cycles];
+    for (int phase = 0; phase < common_core_cycles; phase++) begin
       pattern = "";
       for (int offset = -8; offset <= 4; offset++) begin
-        crystal = crystal_pool[2 + phase * 13 + offset + 8];
+        // action edge of the same write with no reset
+        crystal = crystal_pool[phase % 2];
+        value = crystal_entry(crystal, 415.0);
+        align_clocks();
+        core_ticks(phase);
+        first_edge = core_cycle;
+        repeat (2) pclk_tick();
+        raw_access(1, ADDR_TABLE_BOTH | 13'(crystal << 2), value, data, error, lost);
+        if (error)
+          fail("table write with no reset ended with apb_slverr");
+        table_a[crystal] = value;
+        table_b[crystal] = value;
+        action_offset = int'(capture_cycle + 2 - first_edge);
+
+        // A crystal comes round again on a later phase, so the new word must
+        // differ from both old ones to show whether the write took effect.
+        crystal = crystal_pool[2 + written % (crystal_pool.size() - 2)];
+        written++;
         kind = (offset + 8 + phase) % 3;
         base = kind == 0 ? ADDR_TABLE_A : (kind == 1 ? ADDR_TABLE_B : ADDR_TABLE_BOTH);
         old[0] = table_a[crystal];
         old[1] = table_b[crystal];
-        value = crystal_entry(crystal, 420.0 + real'(offset));
+        do
+          value = crystal_entry(crystal, 420.0 + real'(offset));
+        while (value === old[0] || value === old[1]);
         align_clocks();
-        core_ticks(3 * phase);
+        core_ticks(phase);
         first_edge = core_cycle;
         fork
           begin
@@ -2214,6 +2268,8 @@ module lmh_tb;
         if (fall_edge - (capture_cycle + 2) != offset)
           fail($sformatf("bench: core_rst_n fell %0d edges from the action edge, planned %0d",
                          fall_edge - (capture_cycle + 2), offset));
+        phase_reached[(offset + 8) * common_core_cycles + common_phase(first_edge)] = 1;
+        action_reached[(offset + 8) * common_core_cycles + common_phase(capture_cycle + 2)] = 1;
         access_after_core_reset();
         raw_access(0, ADDR_TABLE_A | 13'(crystal << 2), 32'h0, read_a, read_error, lost);
         if (read_error)
@@ -2260,6 +2316,16 @@ module lmh_tb;
     end
     if (refused_taken == 0)
       fail("bench: no table write ended with apb_slverr after taking effect");
+
+    // An action edge follows a pclk edge, so it takes only as many places in
+    // the common period as pclk has edges there.
+    phases = fewest_reached(phase_reached, 13);
+    action_phases = fewest_reached(action_reached, 13);
+    sweep_report($sformatf("reset_core table write sweep: 13 offsets x %0d phases, action edge on %0d phases",
+                           phases, action_phases), phases, common_core_cycles);
+    if (action_phases < (common_pclk_cycles < common_core_cycles ? common_pclk_cycles : common_core_cycles))
+      fail($sformatf("bench: table write sweep, action edge on %0d phases, pclk has %0d edges in the common period",
+                     action_phases, common_pclk_cycles));
   endtask
 
   // Two core resets of minimum length, one clk_core cycle apart, and a
@@ -2270,12 +2336,14 @@ module lmh_tb;
   task automatic double_reset_sweep();
     logic [31:0] data, value, scale;
     bit error, lost, write_error, long_refusal;
-    longint longest, length;
-    int gap_captures;
+    longint longest, length, gap_edge;
+    int gap_captures, gaps;
+    bit gap_reached [];
     string pattern;
     longest = 0;
     gap_captures = 0;
-    for (int phase = 0; phase < 5; phase++) begin
+    gap_reached = new[14 * common_core_cycles];
+    for (int phase = 0; phase < common_core_cycles; phase++) begin
       pattern = "";
       for (int lead = 2; lead < 16; lead++) begin
         value = 32'(16'h2000 + phase * 16 + lead);
@@ -2287,6 +2355,7 @@ module lmh_tb;
             core_ticks(core_reset_cycles);
             core_reset_rise();
             core_tick();
+            gap_edge = core_cycle;
             core_reset_fall();
             core_ticks(core_reset_cycles);
             core_reset_rise();
@@ -2297,6 +2366,7 @@ module lmh_tb;
             length = transfer_end - transfer_start;
           end
         join
+        gap_reached[(lead - 2) * common_core_cycles + common_phase(gap_edge)] = 1;
         if (length > longest)
           longest = length;
         if (length > 40)
@@ -2320,6 +2390,9 @@ module lmh_tb;
     $display("reset_core: longest write around two core resets %0d clk_core cycles", longest);
     if (gap_captures == 0)
       fail("bench: no write was taken up by the APB side in the gap between the resets");
+    gaps = fewest_reached(gap_reached, 14);
+    sweep_report($sformatf("reset_core double reset sweep: 14 leads x %0d gap positions", gaps), gaps,
+                 common_core_cycles);
   endtask
 
   task automatic test_reset_core();
@@ -2621,6 +2694,9 @@ module lmh_tb;
   task automatic test_reset_both();
     logic [31:0] data;
     bit error, lost;
+    int rounds, phases;
+    longint fall_edge;
+    bit fall_reached [];
     start(SCANNER, 32);
 
     // from random start states
@@ -2656,18 +2732,24 @@ module lmh_tb;
     source_quiet();
     ready_percent = 100;
 
-    // a reset in each cycle of a transfer, for each reset
+    // a reset in each cycle of a transfer, for each reset. A common period
+    // longer than the 26 delays takes further rounds, each starting the
+    // transfer 26 edges later.
+    rounds = (common_core_cycles + 25) / 26;
+    fall_reached = new[3 * common_core_cycles];
     for (int kind = 0; kind < 3; kind++)
-      for (int delay = 0; delay < 26; delay++) begin
-        logic [31:0] value = 32'(16'h100 + kind * 64 + delay);
+      for (int delay = 0; delay < 26 * rounds; delay++) begin
+        logic [31:0] value = 32'(16'h100 + kind * 64 + delay % 26);
         logic [31:0] old;
         reg_write(ADDR_RADIAL_SCALE, 32'h55);
         old = 32'h55;
         align_clocks();
+        core_ticks(delay - delay % 26);
         fork
           raw_access(1, ADDR_RADIAL_SCALE, value, data, error, lost);
           begin
-            core_ticks(delay);
+            core_ticks(delay % 26);
+            fall_edge = core_cycle;
             if (kind != 1)
               core_reset_fall();
             if (kind != 0)
@@ -2688,7 +2770,11 @@ module lmh_tb;
         if (kind == 1 && data !== old && data !== value)
           fail($sformatf("RADIAL_SCALE reads %08h after presetn, neither %08h nor %08h", data, old, value));
         radial_scale = data[15:0];
+        fall_reached[kind * common_core_cycles + common_phase(fall_edge)] = 1;
       end
+    phases = fewest_reached(fall_reached, 3);
+    sweep_report($sformatf("reset_both sweep: 3 resets x %0d delays, %0d phases", 26 * rounds, phases), phases,
+                 common_core_cycles);
 
     // scan_mode while both resets are held. The model has no scan_mode, so
     // the ports are not compared from its rise until both resets have been
@@ -2818,12 +2904,21 @@ module lmh_tb;
   bit test_go = 0;
 
   initial begin
-    longint limit;
+    longint limit, core_ps, pclk_ps, common_divisor;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     core_sample_ns = 0.05 * period_ns;
     core_drive_ns = 0.2 * period_ns;
+
+    // The clocks step by half periods rounded to 1 ps, so each period is
+    // taken in ps as twice its rounded half.
+    core_ps = 2 * longint'(period_ns * 500.0);
+    pclk_ps = 2 * longint'(PCLK_PERIOD * 500.0);
+    common_divisor = arithmetic::greatest_common_divisor(core_ps, pclk_ps);
+    common_core_cycles = int'(pclk_ps / common_divisor);
+    common_pclk_cycles = int'(core_ps / common_divisor);
+
     test_stream = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 20) ^ 64'(test_name.len());
     for (int k = 0; k < test_name.len(); k++)
       test_stream = (test_stream << 5) ^ (test_stream >> 59) ^ 64'(test_name[k]);
@@ -2846,10 +2941,13 @@ module lmh_tb;
       core_reset_cycles++;
     software_reset();
 
+    // The reset sweeps and their alignment waits grow with the common period.
     case (test_name)
       "workload": limit = 80000;
       "bank_order": limit = 120000;
       "swap": limit = 200000;
+      "reset_core": limit = 40000 + longint'(common_core_cycles) * (5000 + 50 * longint'(common_core_cycles));
+      "reset_both": limit = 60000 * longint'((common_core_cycles + 25) / 26);
       default: limit = 60000;
     endcase
 

@@ -1,6 +1,6 @@
 --- a/tb/lmh_tb.sv
 +++ b/tb/lmh_tb.sv
-@@ -3015,6 +3015,250 @@
+@@ -3101,6 +3101,250 @@
      check_counters();
    endtask
  
@@ -251,15 +251,15 @@
    // MAIN
    bit test_go = 0;
  
-@@ -3051,6 +3295,7 @@
-       "workload": limit = 80000;
-       "bank_order": limit = 120000;
+@@ -3149,6 +3393,7 @@
        "swap": limit = 200000;
+       "reset_core": limit = 40000 + longint'(common_core_cycles) * (5000 + 50 * longint'(common_core_cycles));
+       "reset_both": limit = 60000 * longint'((common_core_cycles + 25) / 26);
 +      "floor": limit = 450000;
        default: limit = 60000;
      endcase
  
-@@ -3106,6 +3351,6 @@
+@@ -3204,6 +3449,6 @@
    initial begin wait (test_go); if (test_name == "reset_apb") begin test_reset_apb(); pass(); end end
    initial begin wait (test_go); if (test_name == "reset_both") begin test_reset_both(); pass(); end end
    initial begin wait (test_go); if (test_name == "random") begin test_random(); pass(); end end
