@@ -22,6 +22,7 @@ include mk/views.mk
 include mk/compact.mk
 include mk/compact_eco.mk
 include mk/spares.mk
+include mk/fast.mk
 
 # FUNCTION
 check-function:
@@ -35,7 +36,8 @@ check-function-compact-eco: compact-eco-source
 	  --out build/signoff-function-compact-eco
 
 # CONTINUOUS INTEGRATION
-ci: check-function check-function-eco check-function-compact-eco eco-source-case four-state four-state-case ci-flow check-early check-floorplan
+ci: check-function check-function-eco check-function-compact-eco check-function-fast eco-source-case four-state four-state-case \
+  ci-flow check-early check-floorplan check-floorplan-fast check-early-fast
 
 check-early: build/lmh/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/lmh/5_place.odb

@@ -131,7 +131,7 @@ proc twin_clock_sinks {net} {
       lappend groups part [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
     }
   }
-  if {[clock_load_count $input_net] + [llength $groups] / 2 > 8} {
+  if {[llength $groups] > 0 && [clock_load_count $input_net] + [llength $groups] / 2 > 8} {
     error "clock net [$net getName]: the input net [$input_net getName] of its driver has no room for [expr {[llength $groups] / 2}] twins"
   }
 
