@@ -180,3 +180,15 @@ The plan for spare cells and the metal-only change of ``STATUS[4]`` was reviewed
      - medium
      - Two causes, in opposite directions. The flow read nominal extraction at every corner, where sign-off scales capacitance by 1.12 at slow and 0.88 at fast; and it read the kit's own cell Liberty (revision 0.1.4), where sign-off reads the flow platform's copy (revision 0.1.3), which differs in pin capacitances and part of the timing tables. The derivative's repair now reads the platform Liberty and scales capacitance alone as sign-off does, and every revision's final report reads a copy of the extraction a corner, scaled alike.
      - the re-laid derivative's flow report against its sign-off report, path by path (runs, Compact derivative)
+   * - 31. The 10 ns constraints sit in files shared by every revision: the common sign-off configuration names the 10 ns SDC pair, whose reset and crossing bounds are 10.0 ns, and synthesis, the flow's constraint reading, the final and views stages and the loop and lead checks name those SDCs or the period. A faster grade built with them is repaired and checked at 10 ns and fails at 9.0 ns, and a configuration with the common file fails the SDC check against the 9.0 ns limits. Spare placement finds a unit by the mean place of its named cells, and the loop's gates are unnamed.
+     - high
+     - The grade has its own SDC pair (``clk_core`` at 9.0 ns, every reset and crossing bound at 9.0 ns) and its own common configuration. ``LMH_GRADE`` selects the SDC pair, and the functional SDC gives the period to synthesis and the checks; the default is the 10 ns grade. A bank's spare cluster can be placed at the mean place of its forward and write data registers.
+     - the base's and the derivative's synthesized netlists and placed DEF files, rerun after the change, equal the eighth whole run's; ``signoff run --early`` of ``lmh-fast`` on its placed database (the SDC check against the 9.0 ns limits); the whole run's DEF comparison, not yet run
+   * - 32. The bench aligns the clocks on every fifth core cycle, their 50 ns common period at 10 ns. At 9.0 ns the common period is 225 ns, the table write sweep's action offset, measured once, moves with the start edge and ``test=reset_core`` fails, and the double reset sweep reaches 5 of 25 gap positions.
+     - high
+     - The bench computes the common period from both periods, measures the action offset for each swept write, sweeps every position of the common period and fails a sweep that reaches fewer. The grade's design description states 9.0 ns.
+     - every bench run at 10 ns (base, floor and saturated flag revisions) and at 9.0 ns (floor revision); sign-off's function checks of the four released revisions (runs, Bench clock alignment)
+   * - 33. The lock gains the grade's limits, so a rerun of release 1.1 or 1.2 at its commit fails the lock check, and the release note records release 1.0's locked set only.
+     - low
+     - The release note records the locked files of releases 1.1 and 1.2 with their hashes.
+     - the release note

@@ -178,8 +178,59 @@ A period with a long common period makes the sweeps long. At 9.1 ns (250
 base bench passed all 11 runs in 28 s in total, 22 s of it in
 ``test=reset_core``.
 
+Function checks of the released revisions
+-----------------------------------------
+
+Sign-off's function checks ran with the new bench on all four released
+revisions, at commit 88f3762, each ``signoff run CONFIG --only
+lock,design,bench,coverage,mutants,faults,gatesim -j 4 --out
+build/fn-NAME``, two at a time. The gate-level bench ran on the eighth
+whole run's netlists (commit 8fe6507), whose build files were linked into
+the run's build folder; the netlists themselves were not rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - result
+     - lines, branches
+     - mutants (all, control)
+     - gate-level bench
+     - planted faults
+   * - ``lmh-base``
+     - 6 passed
+     - 100%, 100%
+     - 96.7%, 100%
+     - 22 of 22 items passed
+     - none listed
+   * - ``lmh-eco``
+     - 6 passed
+     - 100%, 100%
+     - 96.7%, 100%
+     - 24 of 24
+     - none listed
+   * - ``lmh-compact``
+     - 6 passed
+     - 100%, 100%
+     - 96.7%, 100%
+     - 24 of 24
+     - none listed
+   * - ``lmh-compact-eco``
+     - 7 passed
+     - 100%, 100%
+     - 96.7%, 100%
+     - 24 of 24
+     - 6 of 6
+
+The surviving mutant is the known one, ``u_core_cdc.request_seen_low``
+stuck at 1 (README, Known weaknesses).
+
 Not run
 -------
 
-Only the design and bench checks were run. Coverage, mutants, the
-gate-level runs and the planted faults were not run on the new bench.
+* The whole run, which rebuilds every netlist and database with the new
+  bench's commit, was not run. The next whole run repeats every check
+  above on its own netlists.
+* The faster grade's gate-level bench needs its netlist at 9.0 ns, which
+  this trial does not sign off; its function checks on RTL (``make
+  check-function-fast``) run in CI.

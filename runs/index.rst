@@ -233,6 +233,25 @@ Runs
      - 0 (DRC and LVS pass, all four)
      - base and ECO as release 1.0; compact 76.26% with 1,254 spares;
        metal-only 0 cells changed, 82 spares used
+   * - faster grade trial, 9.0 ns
+     - b1c4cbb
+     - tree stage and a global route, from a clean clone
+     - -0.840 at global route (slow, bank write pins); +0.083 after the
+       tree
+     - -64.7 at global route
+     - +0.150 after the tree, +0.005 at global route (fast)
+     - 0
+     -
+     - 54% after the tree, 2,156 spares
+   * - faster grade, synthesis to a 7.0 ns target (not committed)
+     - b1c4cbb
+     - tree stage and a global route
+     - -2.067 at global route
+     - -229.5 at global route
+     -
+     - 0
+     -
+     - 64,134 cells synthesized, 55% after the tree
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),
@@ -242,7 +261,9 @@ Records: ``synthesis.rst`` (cell count and CORDIC depth),
 and the ECO trial), ``eco.rst`` (the ECO revision on the frozen base),
 ``paths.rst`` (the worst paths of each mode), ``compact.rst`` (the
 compact derivative's outline, floorplan attempts, spare cells, trial runs
-and figures), ``compact_eco.rst`` (the metal-only ECO), and
+and figures), ``compact_eco.rst`` (the metal-only ECO), ``bench_clocks.rst`` (the
+bench's clock alignment at any period), ``fast_trial.rst`` (the faster
+grade's trial at 9.0 ns), and
 ``signoff.csv`` (the figures that the sign-off command's record check
 compares with; written by ``make signoff SIGNOFF_FLAGS=--record``, not by
 hand).

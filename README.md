@@ -95,6 +95,20 @@ lmh-base: 30 passed`, `lmh-eco: 31 passed`, `lmh-compact: 30 passed`,
 `runs/signoff.csv`), and `make views` wrote all four revisions' views. The
 release note is `RELEASE.md`.
 
+**Faster grade, in trial.** The grade `lmh-fast` (`signoff/lmh-fast.toml`)
+runs `clk_core` at 9.0 ns in the base's outline, pins and grid, with the
+floor revision's function. It has its own SDC pair and common sign-off
+configuration, selected for synthesis, the flow, the views and the checks
+by `LMH_GRADE=fast`; the default is the 10 ns grade, and the base's and
+the derivative's synthesized netlists and placed DEF files are unchanged by
+the selector. The bench now aligns its clocks on their common period at any
+period and passes every run at 9.0 ns (`runs/bench_clocks.rst`). The
+grade's layout has been taken through the clock tree stage only. None of
+its figures is signed off. The trial's figures are from commit b1c4cbb
+(`runs/fast_trial.rst`): at global route, before the route stage's repair,
+the worst setup slack is -0.840 ns (the bank's write pins), with the floor
+flag, weights, bank loop, transform products, event input and bin map also
+short, and each group's cause and planned fix are in the record.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI
@@ -111,8 +125,11 @@ revision's patches, stage, configuration, own checks and views; `make
 signoff` for all four revisions from a clean checkout; the hand-off views
 (`make views`) and the event-pin tables.
 
-Open: nothing of the specification's targets. No item is pending, and
-there is no `signoff/pending`.
+Open: nothing of the specification's targets for the four released
+revisions. No item is pending, and there is no `signoff/pending`. The
+faster grade is in trial: its restructuring, layout and sign-off at 9.0 ns
+are the next work, and the next whole run must rebuild release 1.2's four
+final DEF files byte for byte beside it.
 
 Known weaknesses:
 
@@ -180,6 +197,13 @@ Known weaknesses:
   killed by the memory limit. The derivative and the metal-only revision
   are therefore signed off after the base and the ECO revision, which
   lengthens the whole run.
+* Synthesis maps without a delay target: `flow/abc.script` uses `map -B
+  0.9` with no `{D}`, so the period given to synthesis changes nothing, and
+  the faster grade's netlist at 9.0 ns is byte for byte the derivative's at
+  10 ns. The 10 ns revisions meet timing through the flow's repair; the
+  grade's trial found the bank's add mapped as a ripple of about 20 NAND
+  stages (`runs/fast_trial.rst`). The released revisions keep the script,
+  since changing it would change their netlists.
 * `tests/scan/sram_macros.sv` repeats its port logic for the two SRAM
   models.
 * Sign-off's DRC notes that density was not checked. The block has filler
@@ -199,11 +223,13 @@ in `$PDK_ROOT`. `make model` needs the Debian package `rumur`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
 function checks of `signoff` (lock, design, bench, coverage, mutants) on
-the base, the ECO revision and the metal-only revision, with the metal-only
-revision's planted faults of its new logic, the check that a patch that
-does not apply stops the ECO sources, the four-state run and its failing
-case, the flow through placement with the floorplan check and its failing
-case, and `signoff run --early` on the placed database.
+the base, the ECO revision, the metal-only revision and the faster grade
+(at 9.0 ns), with the metal-only revision's planted faults of its new
+logic, the check that a patch that does not apply stops the ECO sources,
+the four-state run and its failing case, the flow through placement with
+the floorplan check and its failing case, `signoff run --early` on the
+placed database, and the faster grade's flow through placement with its
+floorplan check and `signoff run --early`.
 
 | target | what it does |
 |---|---|
@@ -218,10 +244,16 @@ case, and `signoff run --early` on the placed database.
 | `make compact-eco-checks` | the own scripts on the metal-only revision (`four-state-compact-eco`, `scan-shift-compact-eco` with its chains compared flop for flop with the derivative's, `check-clock-lead-compact-eco`, `check-layout-compact-eco`, `check-loop-compact-eco`, `check-feed-points-compact-eco`, `check-pin-order-compact-eco`, `check-spares-compact-eco`, `check-spare-reach-compact-eco`) |
 | `make compact-feed-points`, `compact-pin-order`, `compact-layout-png` | write the derivative's own `signoff/lmh-compact.feed.toml`, `doc/event_pins_compact.rst` and `runs/layout_compact.png` |
 | `make views` | after `make signoff`: for each revision (base, ECO, compact, compact-eco), GDS, abstract LEF, a Liberty model and a SPEF for each corner, the netlist and an SDC for each mode, in `build/views/` |
-| `make check-function`, `check-function-eco`, `check-function-compact-eco` | the function checks of `signoff` on each function (the last with the faults check) |
+| `make fast-STAGE` (STAGE one of the flow stages), `fast-trial` | the faster grade: the whole flow on the ECO revision's patched sources with `LMH_GRADE=fast` and `flow/layout_fast.tcl`, checkpoints in `build/lmh-fast/`; `fast-trial` runs it through the tree stage and writes the trial's reports by path group in `build/lmh-fast/trial/` |
+| `make check-floorplan-fast`, `check-feed-points-fast`, `check-pin-order-fast`, `check-early-fast` | the grade's floorplan, feed points and event pins against the base's files, and `signoff run --early` on its placed database |
+| `make check-function`, `check-function-eco`, `check-function-compact-eco`, `check-function-fast` | the function checks of `signoff` on each function (the metal-only revision's with the faults check; the grade's at 9.0 ns) |
 | `make ci` | the CI checks |
 | `make model` | the Murphi models of the bank pipeline and the APB handshake |
 | `make signoff` | every stage to GDS for the base, the ECO revision, the compact derivative and its metal-only revision (the derivative's flow and metal-only stage beside the other two), the whole sign-off run on each, two at a time (the base and the ECO revision, then the derivative and the metal-only revision), and the own scripts on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 A stage reruns when the content of its inputs changes. `THREADS` (default
-8) pins the thread count of every tool run.
+8) pins the thread count of every tool run. `LMH_GRADE` (default `base`,
+the 10 ns grade) selects the SDC pair, `flow/lmh_func.sdc` and
+`flow/lmh_shift.sdc` or `flow/lmh_GRADE_func.sdc` and
+`flow/lmh_GRADE_shift.sdc`, whose functional file gives the `clk_core`
+period.

@@ -75,6 +75,26 @@ pin table (`doc/event_pins_compact.rst`) are release 1.1's and go with both
 revisions' views, with the integration notes' sections Compact derivative
 and Metal-only revision. Known weaknesses are in the README.
 
+### Locked files of release 1.2
+
+Release 1.2 was judged against this locked set (SHA-256 at commit 43baca3).
+The lock has since gained the faster grade's limits
+(`signoff/lmh-fast.limits.toml`) and no longer holds the bench and the
+floor revision's bench patch, which changed after the release for the
+grade's clock alignment. A rerun of release 1.2 at its commit is judged
+against these files and hashes, not against the present lock:
+
+| file | SHA-256 |
+|---|---|
+| `signoff/lmh.limits.toml` | `b09147d10aed4732ac565b4ca1fc8c67e3cd684a3758902c179712563a1a0410` |
+| `signoff/lmh-compact.limits.toml` | `39f717dc9583b80a6f01446e91ff2e0f70c87bfdaf34ce35333c3305efbf6ebe` |
+| `tb/lmh_tb.sv` | `c29d8431a832b5e49ce4d928018c352b1e38027634e4ea42897092aa73259e72` |
+| `eco/tb.patch` | `47affd6087942e601807d730d6077beda8daab3f6cff6101c88322e48995b5b4` |
+| `eco/tests.txt` | `c74a4ce9532c5ed01642194dd7c70dcb51fd3952d50f8f0ac2437c57edd3cc5e` |
+
+`git show 43baca3:FILE | sha256sum` gives each hash. The two limits files
+and the run list are unchanged at later commits.
+
 ## Release 1.1
 
 Release commit: **438ccd8**. No tag has landed; the release is named by
@@ -141,6 +161,14 @@ pin table (`doc/event_pins_compact.rst`) and the integration notes'
 section Compact derivative go with its views. Known weaknesses are in the
 README; the derivative's own is its setup margin of +0.057 ns.
 
+### Locked files of release 1.1
+
+Release 1.1 was judged against the same five files as release 1.2, with
+the same hashes at commit 438ccd8 (`git show 438ccd8:FILE | sha256sum`):
+`signoff/lmh.limits.toml`, `signoff/lmh-compact.limits.toml`,
+`tb/lmh_tb.sv`, `eco/tb.patch` and `eco/tests.txt`, as listed under
+release 1.2.
+
 ## Release 1.0
 
 Release commit: **76f809e**. No tag has landed; the release is named by its commit.
@@ -192,8 +220,10 @@ commit 76f809e), not against the present lock:
 | `eco/tb.patch` | `47affd6087942e601807d730d6077beda8daab3f6cff6101c88322e48995b5b4` |
 | `eco/tests.txt` | `c74a4ce9532c5ed01642194dd7c70dcb51fd3952d50f8f0ac2437c57edd3cc5e` |
 
-`git show 76f809e:FILE | sha256sum` gives each hash. All four are unchanged
-at later commits.
+`git show 76f809e:FILE | sha256sum` gives each hash. They are unchanged up
+to release 1.2. After it, the bench and the floor revision's bench patch
+changed for the faster grade's clock alignment, and the lock no longer
+holds them.
 
 ### Figures (sixth whole run)
 
