@@ -52,6 +52,44 @@ that needed no twin was reached first. The check now applies only when a
 net gets twins; the root net is split when its own turn comes, and no clock
 net of the tree stage's database drives more than 8 loads.
 
+The selector and the released revisions
+---------------------------------------
+
+``LMH_GRADE`` picks the SDC pair for synthesis, the flow, the views and the
+checks; the default is the 10 ns pair. At commit 9b2988d, which brought the
+selector, the shared corner and spare settings of the derivative and the
+loop-register clusters, the base's and the derivative's stages were run
+again in build folders of their own (``make place`` and ``make
+compact-stitch``, 8 threads) and compared with the eighth whole run
+(commit 8fe6507). DEF files were written from both databases by the same
+OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - against the eighth whole run
+     - SHA-256 (first 16)
+   * - base, ``1_synth.v``
+     - equal
+     - ``dd50fe116b85994c``
+   * - base, DEF of ``5_place.odb``
+     - equal
+     - ``727b68e19b1b7be1``
+   * - derivative, ``1_synth.v``
+     - equal
+     - ``fa0469a5b5e5cfc2``
+   * - derivative, DEF of ``5_place.odb``
+     - equal
+     - ``3d6fae5f9569feb6``
+   * - derivative, DEF of ``5_1_stitch.odb``, and ``spares.tsv``
+     - equal
+     - ``fda11391f3ce7af7``
+
+The tree stage's change (the twin check, above) touches only a case that
+stopped the stage before. That release 1.2's four final DEF files rebuild
+byte for byte beside the grade is the test of the next whole run.
+
 How the paths were read
 -----------------------
 
