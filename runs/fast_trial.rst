@@ -195,7 +195,11 @@ groups with more than 1.5 ns at every stage are left out.
      - +5.614
      - +5.693
 
-At global route the worst slack is -0.840 ns and the total -64.7 ns. In
+At global route the worst slack is -0.840 ns and the total -64.7 ns. The
+derivative at 10 ns read -0.258 ns and -2.2 ns at the same point of its
+flow (eighth whole run, ``7_global_route_timing.txt``), which the route
+stage's repair took to +0.180 ns at sign-off. The grade's misses are far
+beyond what that repair took, so they need the fixes below. In
 shift mode the only group within 2 ns (5% of the 40 ns shift period) is the
 crossings, at +0.490 ns after the tree, since their 9.0 ns bound applies in
 both modes. Hold after the tree is +0.150 ns at the fast corner in both
@@ -246,9 +250,10 @@ the fraction registers and the first gates sized and buffered by the
 flow's repair against sign-off's figures at the placement stage, and the
 product restructured as the transform's if that leaves it short.
 
-**Event input.** Every ``ev_data`` and ``ev_valid`` path carries two hold
-cells, one on each side of the port buffer: 1.42 ns of the 2.2 ns budget at
-slow (0.63 and 0.79 ns). The ingest registers are clocked late: their mean
+**Event input.** Of the 35 event input registers, 26 have two hold cells
+on their port path, one on each side of the port buffer, 6 have one, and 3
+none. On the worst path the two take 1.42 ns of the 2.2 ns budget at slow
+(0.63 and 0.79 ns). The ingest registers are clocked late: their mean
 arrival is 0.094 ns after the clock's mean at slow and 0.119 ns after it at
 fast (capture 1.444 ns against the port's reference at 1.191 ns), and hold
 is repaired to 0.15 ns against a zero input delay. Without the hold cells
@@ -363,6 +368,25 @@ stages (4.5 ns). Why the tree stage then needed far fewer hold cells was
 not looked into. A delay target for the whole design is therefore not the
 fix. The add needs its structure fixed ahead of ABC, and the rest of the
 repair is left to the flow, which reads wires.
+
+Buffering before placement
+--------------------------
+
+The chains on the hit and clamp selects come from the placement stage's
+fanout repair. A second copy of the flow, with gain-based buffering of
+every high-fanout net ahead of global placement (``repair_design
+-pre_placement -buffer_gain 4.0``, which the tool reports as deprecated),
+was run from the grade's power grid stage through the tree stage and a
+global route (``build/lmh-fast-x2``, 4 threads, not committed). It
+inserted 4,459 buffers on 4,496 nets. Read on the tree stage's database
+with placement parasitics every group passed (worst +0.060 ns, the bank's
+write pins), but at global route the worst slack was -1.370 ns and the
+total -236.8 ns (bank write pins -1.370, bin map -0.800, weights -0.783,
+bank loop -0.716, floor flag -0.705, transform products -0.643 ns). Buffering
+every net this way is not the fix either. The selects need trees on those
+nets alone. It also shows that the placement estimate of the tree stage
+is kinder than the global route's by up to 1.4 ns on this floorplan, so
+ideas are judged at global route.
 
 Not run
 -------

@@ -252,6 +252,15 @@ Runs
      - 0
      -
      - 64,134 cells synthesized, 55% after the tree
+   * - faster grade, buffering before placement (not committed)
+     - b1c4cbb
+     - tree stage and a global route
+     - -1.370 at global route; +0.060 after the tree
+     - -236.8 at global route
+     -
+     - 0
+     -
+     - 4,459 buffers added ahead of placement, 54% after the tree
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),
