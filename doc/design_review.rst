@@ -183,7 +183,7 @@ The plan for spare cells and the metal-only change of ``STATUS[4]`` was reviewed
    * - 31. The 10 ns constraints sit in files shared by every revision: the common sign-off configuration names the 10 ns SDC pair, whose reset and crossing bounds are 10.0 ns, and synthesis, the flow's constraint reading, the final and views stages and the loop and lead checks name those SDCs or the period. A faster grade built with them is repaired and checked at 10 ns and fails at 9.0 ns, and a configuration with the common file fails the SDC check against the 9.0 ns limits. Spare placement finds a unit by the mean place of its named cells, and the loop's gates are unnamed.
      - high
      - The grade has its own SDC pair (``clk_core`` at 9.0 ns, every reset and crossing bound at 9.0 ns) and its own common configuration. ``LMH_GRADE`` selects the SDC pair, and the functional SDC gives the period to synthesis and the checks; the default is the 10 ns grade. A bank's spare cluster can be placed at the mean place of its forward and write data registers.
-     - the base's and the derivative's synthesized netlists and placed DEF files, rerun after the change, equal the eighth whole run's; ``signoff run --early`` of ``lmh-fast`` on its placed database (the SDC check against the 9.0 ns limits); the whole run's DEF comparison, not yet run
+     - the base's and the derivative's synthesized netlists and placed DEF files, rerun after the change, equal the eighth whole run's; ``signoff run --early`` of ``lmh-fast`` on its placed database (the SDC check against the 9.0 ns limits); the ninth whole run's DEF comparison (release 1.2's four final DEF files equal, without the grade)
    * - 32. The bench aligns the clocks on every fifth core cycle, their 50 ns common period at 10 ns. At 9.0 ns the common period is 225 ns, the table write sweep's action offset, measured once, moves with the start edge and ``test=reset_core`` fails, and the double reset sweep reaches 5 of 25 gap positions.
      - high
      - The bench computes the common period from both periods, measures the action offset for each swept write, sweeps every position of the common period and fails a sweep that reaches fewer. The grade's design description states 9.0 ns.

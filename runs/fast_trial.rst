@@ -87,8 +87,9 @@ OpenROAD.
      - ``fda11391f3ce7af7``
 
 The tree stage's change (the twin check, above) touches only a case that
-stopped the stage before. That release 1.2's four final DEF files rebuild
-byte for byte beside the grade is the test of the next whole run.
+stopped the stage before. The ninth whole run (commit 1ca5a2f) rebuilt
+release 1.2's four final DEF files byte for byte (runs, Whole runs). That
+they do so beside the grade is the test of the whole run that builds it.
 
 How the paths were read
 -----------------------

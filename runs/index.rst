@@ -233,6 +233,16 @@ Runs
      - 0 (DRC and LVS pass, all four)
      - base and ECO as release 1.0; compact 76.26% with 1,254 spares;
        metal-only 0 cells changed, 82 spares used
+   * - ninth whole run
+     - 1ca5a2f
+     - GDS and whole sign-off of all four released revisions from a clean
+       clone
+     - as the eighth run (final DEF files equal)
+     - 0.000
+     - as the eighth run
+     - 0
+     - 0 (DRC and LVS pass, all four)
+     - as the eighth run
    * - faster grade trial, 9.0 ns
      - b1c4cbb
      - tree stage and a global route, from a clean clone

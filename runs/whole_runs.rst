@@ -505,3 +505,37 @@ figures with ``runs/signoff.csv``, all within 2%. The release runs' DRC
 deck ran 590 rules, and each run notes that density was not checked.
 ``make views`` wrote all four revisions' views beside them (exit 0, 738 s
 at 4 threads).
+
+Ninth whole run (commit 1ca5a2f)
+--------------------------------
+
+The first run after the clock grade selector, the derivative's settings
+shared through ``flow/layout_shared.tcl``, the tree stage's twin check and
+the bench's clock alignment. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` ran on a fresh clone with an empty build folder
+and an empty HOME, and builds the four released revisions only; the faster
+grade is not in it.
+
+The base reached GDS 30 minutes in, the derivative 32 minutes, the ECO
+stage 45 and the metal-only stage 46. The base and the ECO revision were
+signed off side by side (ended 94 minutes in), then the derivative and the
+metal-only revision (ended 135 minutes in) while the own scripts ran on the
+first pair, then the own scripts on the second pair. ``make signoff`` ended
+after 8,651 s with exit 0.
+
+Verdicts::
+
+   SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-compact-eco: 31 passed; not applicable: rebuilt, levels, record
+
+The four final DEF files (``build/lmh/8_final.def``,
+``build/lmh-eco/9_eco.def``, ``build/lmh-compact/8_final.def`` and
+``build/lmh-compact-eco/9_eco.def``) and the four synthesized netlists are
+byte for byte the eighth run's, which are release 1.2's. The bench of this
+run is the new one, so sign-off's bench, coverage, mutants, gate-level
+bench and the metal-only revision's planted faults passed with it on
+netlists rebuilt from this commit. Every own script passed on all four
+revisions, as in the eighth run, and ``--record`` left
+``runs/signoff.csv`` unchanged.

@@ -46,8 +46,11 @@ build folder and HOME, 8,844 s, exit 0) gave
 with DRC and LVS in each, and every own script passed on all four
 (`runs/whole_runs.rst`). The base's and the ECO revision's final DEF files
 are byte for byte release 1.0's, and their figures are the seventh run's.
-The figures below are from the eighth run and are the ones in
-`runs/signoff.csv`. There is one level, so flat timing is the level's own
+The ninth whole run (commit 1ca5a2f, after the clock grade
+selector and the bench's clock alignment, 8,651 s, exit 0) gave the same
+four verdicts, rebuilt all four final DEF files and synthesized netlists
+byte for byte, and left `runs/signoff.csv` unchanged. The figures below
+are from the eighth run and are the ones in `runs/signoff.csv`. There is one level, so flat timing is the level's own
 timing.
 
 | target | specification | base | ECO revision | compact derivative | metal-only revision |
@@ -128,8 +131,9 @@ signoff` for all four revisions from a clean checkout; the hand-off views
 Open: nothing of the specification's targets for the four released
 revisions. No item is pending, and there is no `signoff/pending`. The
 faster grade is in trial: its restructuring, layout and sign-off at 9.0 ns
-are the next work, and the next whole run must rebuild release 1.2's four
-final DEF files byte for byte beside it.
+are the next work, and the whole run that builds it must rebuild release
+1.2's four final DEF files byte for byte beside it, as the ninth run did
+without it.
 
 Known weaknesses:
 
