@@ -74,7 +74,7 @@ timing.
 **Freeze.** The netlist and layout freeze of release 1.0 is the sixth
 whole run at commit 77b5782. The ECO revision starts from that run's final
 base database, which `make` rebuilds from the frozen RTL and scripts; the
-seventh and eighth runs rebuilt both to the same DEF files. A later change
+seventh, eighth and ninth runs rebuilt both to the same DEF files. A later change
 to the base needs a reason from a report, a review or a failing test,
 written in `runs/`. The compact derivative's layout is the eighth run's,
 and replaces release 1.1's; the metal-only revision starts from it.
