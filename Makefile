@@ -23,6 +23,8 @@ include mk/compact.mk
 include mk/compact_eco.mk
 include mk/spares.mk
 include mk/fast.mk
+include mk/proofs.mk
+include mk/lef_check.mk
 
 # FUNCTION
 check-function:
@@ -37,25 +39,28 @@ check-function-compact-eco: compact-eco-source
 
 # CONTINUOUS INTEGRATION
 ci: check-function check-function-eco check-function-compact-eco check-function-fast eco-source-case four-state four-state-case \
-  ci-flow check-early check-floorplan check-floorplan-fast check-early-fast
+  ci-flow check-early check-floorplan check-floorplan-fast check-early-fast check-hit-copies-fast check-hit-copies-fast-case \
+  check-proofs-fast
 
 check-early: build/lmh/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/lmh/5_place.odb
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS: the base and then the ECO revision on its final database, with the
-# compact derivative's flow and its metal-only ECO beside them. The sign-off command runs on two revisions at a
-# time (three at once would exceed the machine's memory): the base and the ECO revision, then the derivative and
-# its metal-only revision, while the project's own scripts run on the first pair; then the own scripts on the
-# second pair. All of them run, and the target fails if any of them fails.
+# compact derivative's flow and its metal-only ECO and the faster grade's flow beside them. The sign-off command
+# runs on two revisions at a time (three at once would exceed the machine's memory): the base and the ECO
+# revision, then the derivative and its metal-only revision, while the project's own scripts run on the first
+# pair; then the faster grade, while the own scripts run on the second pair; then the grade's own scripts. All
+# of them run, and the target fails if any of them fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 ECO_CONFIG := signoff/lmh-eco.toml
 OWN_CHECKS := four-state scan-shift check-clock-lead check-layout check-loop check-feed-points check-pin-order
 
-signoff: eco-source compact-eco-source
+signoff: eco-source compact-eco-source fast-source
 	@mkdir -p build
-	status=0; flows=0; compact_flow=0; \
+	status=0; flows=0; compact_flow=0; fast_flow=0; \
 	$(MAKE) compact-eco > build/compact-flow.out 2>&1 & compact=$$!; \
+	$(MAKE) fast > build/fast-flow.out 2>&1 & fast=$$!; \
 	$(MAKE) final eco || { status=1; flows=1; }; \
 	if [ $$flows = 0 ]; then \
 	  $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) > build/signoff-base.out 2>&1 & base=$$!; \
@@ -76,8 +81,16 @@ signoff: eco-source compact-eco-source
 	  tail -n 3 build/signoff-compact.out build/signoff-compact-eco.out; \
 	fi; \
 	if [ $$checks != 0 ]; then wait $$checks || status=1; cat build/checks-base.out; fi; \
+	wait $$fast || { status=1; fast_flow=1; tail -n 20 build/fast-flow.out; echo "the faster grade's flow failed"; }; \
+	if [ $$fast_flow = 0 ]; then \
+	  $(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) > build/signoff-fast.out 2>&1 & fast=$$!; \
+	fi; \
 	if [ $$compact_flow = 0 ]; then \
 	  for check in $(COMPACT_OWN_CHECKS) $(COMPACT_ECO_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	fi; \
+	if [ $$fast_flow = 0 ]; then \
+	  wait $$fast || status=1; tail -n 3 build/signoff-fast.out; \
+	  for check in $(FAST_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	fi; \
 	exit $$status
 

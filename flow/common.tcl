@@ -7,6 +7,16 @@ if {[info exists ::env(LMH_LAYOUT_SETTINGS)] && $::env(LMH_LAYOUT_SETTINGS) ne "
   source $flow_dir/layout_settings.tcl
 }
 
+# A layout may also name steps of its own, procs called layout_NAME that the tree and route stages run.
+if {[info exists ::env(LMH_LAYOUT_STEPS)] && $::env(LMH_LAYOUT_STEPS) ne ""} {
+  source $::env(LMH_LAYOUT_STEPS)
+}
+proc layout_step {name} {
+  if {[info procs ::layout_$name] ne ""} {
+    ::layout_$name
+  }
+}
+
 set_thread_count $::env(THREADS)
 set build_dir $::env(LMH_BUILD)
 set report_dir $build_dir/reports

@@ -260,6 +260,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 tune_sram_lead {estimate_parasitics -placement}
+layout_step tree
 
 # TIMING REPAIR
 set timing_report $report_dir/6_cts_before_repair.txt
@@ -274,6 +275,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 # Sign-off read hold 0.04 to 0.05 ns on a few paths after a 0.05 ns margin here, and an ECO's reroute moves
 # neighbouring wires, so hold is repaired to 0.1 ns.
+layout_step hold
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement -max_displacement {500 500}
 check_placement -verbose

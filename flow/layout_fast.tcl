@@ -13,3 +13,7 @@ set spare_reach 160.0
 set spare_channel_reach 245.0
 set spare_units {regs u_regs. ingest u_ingest. readout u_readout.}
 set spare_loop_banks {0 1 2 3 4 5 6 7}
+
+# The grade splits the floor flag into a register a bank, so the spare flops take their clock from another
+# ungated clk_core register.
+set spare_flop_reference u_control.clear_chosen_reg

@@ -47,6 +47,7 @@ repair_design -slew_margin 20 -cap_margin 25
 repair_timing -setup -setup_margin $setup_repair_margin
 # Sign-off read hold of +0.045 ns after a 0.05 ns margin here (a scan input and a CORDIC valid register), and
 # the ECO's incremental route moves neighbouring wires, so hold is repaired to 0.1 ns as at the clock tree.
+layout_step hold
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement -max_displacement {500 500}
 check_placement -verbose

@@ -3,16 +3,34 @@
 # sources by the base's stages with the grade's SDC pair and layout settings.
 LMH_FAST_BUILD := build/lmh-fast
 LMH_FAST_SETTINGS := flow/layout_fast.tcl
+LMH_FAST_STEPS := flow/fast_steps.tcl
 FAST_CONFIG := signoff/lmh-fast.toml
+FAST_DIR ?= eco/fast
+FAST_SOURCE_DIR ?= $(LMH_FAST_BUILD)/src
+FAST_SOURCE_STAMP = $(dir $(FAST_SOURCE_DIR))stamps/fast_source.sha256
+LMH_FAST_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(FAST_SOURCE_DIR)/design.json"))["files"]))')
 LMH_FAST_MAKE = $(MAKE) --no-print-directory LMH_BUILD=$(LMH_FAST_BUILD) LMH_GRADE=fast \
-  LMH_LAYOUT_SETTINGS=$(LMH_FAST_SETTINGS) LMH_RTL="$(LMH_ECO_RTL)"
+  LMH_LAYOUT_SETTINGS=$(LMH_FAST_SETTINGS) LMH_LAYOUT_STEPS=$(LMH_FAST_STEPS) LMH_RTL="$(LMH_FAST_RTL)"
+
+# PATCHED COPY
+# The grade's sources are the floor revision's patched copy with the grade's own patches on top (the hit
+# registers copied a byte, the floor flag a register a bank). The frozen RTL and the ECO patches stay as they are.
+FAST_PATCHES = $(wildcard $(ECO_PARTS:%=$(FAST_DIR)/%.patch))
+FAST_SOURCE_INPUTS = $(FAST_PATCHES) $(wildcard $(FAST_DIR)/tests.txt) \
+  $(ECO_SOURCE_DIR)/design.json scripts/eco_design_json.py mk/eco_source.mk mk/fast.mk
+FAST_HASHED = $(FAST_SOURCE_INPUTS) $$(find $(ECO_PARTS:%=$(ECO_SOURCE_DIR)/%) -type f | LC_ALL=C sort)
+
+$(FAST_SOURCE_STAMP): $(FAST_SOURCE_INPUTS) eco-source-always
+	$(call eco_source_stamp,fast-source,$(FAST_DIR),$(FAST_HASHED))
+
+$(FAST_SOURCE_DIR)/design.json: $(FAST_SOURCE_STAMP)
+	$(call eco_source_copy,fast-source,$(ECO_SOURCE_DIR)/,$(FAST_DIR),$(FAST_SOURCE_DIR))
 
 # DESIGN DESCRIPTION
-# The floor revision's description with the grade's clk_core period and functional SDC.
+# The grade's patched copy's description with the grade's clk_core period and functional SDC.
 .PHONY: fast-source
-fast-source: eco-source
-	@mkdir -p $(LMH_FAST_BUILD)
-	python3 scripts/grade_design_json.py --design $(ECO_SOURCE_DIR)/design.json --sdc flow/lmh_fast_func.sdc \
+fast-source: $(FAST_SOURCE_DIR)/design.json
+	python3 scripts/grade_design_json.py --design $(FAST_SOURCE_DIR)/design.json --sdc flow/lmh_fast_func.sdc \
 	  --output $(LMH_FAST_BUILD)/design.json
 
 # FLOW
@@ -36,16 +54,42 @@ check-early-fast: fast-place
 check-floorplan-fast check-feed-points-fast: fast-source
 	$(LMH_FAST_MAKE) $(@:%-fast=%)
 
-check-pin-order-fast: fast-place
-	$(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(LMH_FAST_BUILD)/5_place.odb
+check-pin-order-fast: fast-final
+	$(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(LMH_FAST_BUILD)/8_final.odb
+
+# ROUTED GRADE CHECKS
+# The grade's routed database with its own settings: the loop at 9.0 ns, the lead that the specification states,
+# the base's die goals, and the spare cells as its stitch stage listed them.
+FAST_OWN_CHECKS := four-state-fast scan-shift-fast check-clock-lead-fast check-layout-fast check-loop-fast \
+  check-feed-points-fast check-pin-order-fast check-floorplan-fast check-spares-fast check-spare-reach-fast \
+  check-hit-copies-fast check-proofs-fast
+FAST_SPARES = $(MAKE) --no-print-directory SPARE_DB=$(LMH_FAST_BUILD)/8_final.odb SPARE_LIST=$(LMH_FAST_BUILD)/spares.tsv \
+  LMH_COMPACT_SETTINGS=$(LMH_FAST_SETTINGS)
+
+.PHONY: fast-checks four-state-fast scan-shift-fast check-clock-lead-fast check-layout-fast check-loop-fast \
+  check-spares-fast check-spare-reach-fast
+fast-checks:
+	status=0; for check in $(FAST_OWN_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
+
+four-state-fast: fast-source
+	$(MAKE) four-state VERIFY_DIR=build/verify-fast VERIFY_RTL="$(LMH_FAST_RTL)"
+
+scan-shift-fast: fast-final
+	$(MAKE) scan-shift VERIFY_DIR=build/verify-fast SCAN_NETLIST=$(LMH_FAST_BUILD)/8_final.v
+
+check-clock-lead-fast check-layout-fast check-loop-fast: fast-final
+	$(LMH_FAST_MAKE) $(@:%-fast=%)
+
+check-spares-fast check-spare-reach-fast: fast-final
+	$(FAST_SPARES) $(@:%-fast=%-compact)
 
 # TRIAL REPORTS
 # Timing by path group after placement and after the tree stage in both modes, a global route of the tree stage's
 # database, and the loop and clock lead checks on it with placement parasitics.
 FAST_TRIAL := $(LMH_FAST_BUILD)/trial
-FAST_OPENROAD = LMH_GRADE=fast LMH_LAYOUT_SETTINGS=$(LMH_FAST_SETTINGS) THREADS=$(THREADS) \
+FAST_OPENROAD = LMH_GRADE=fast LMH_LAYOUT_SETTINGS=$(LMH_FAST_SETTINGS) LMH_LAYOUT_STEPS=$(LMH_FAST_STEPS) THREADS=$(THREADS) \
   openroad -no_splash -exit -threads $(THREADS)
-FAST_TRIAL_ENDPOINTS := gen_bank[0].u_bank.u_sram.u_macro/B_DIN[5] u_control.floored_reg/D \
+FAST_TRIAL_ENDPOINTS := gen_bank[0].u_bank.u_sram.u_macro/B_DIN[5] u_control.floored_bank[0]_reg/D \
   u_weights.weight[4][16]_reg/D gen_bank[0].u_bank.forward_one[4]_reg/D u_transform_b.product[3][21]_reg/D \
   u_ingest.event_data[8]_reg/D u_bin_map.radial_product[32]_reg/D
 
@@ -74,3 +118,25 @@ fast-trial: fast-cts
 	cp $(LMH_FAST_BUILD)/reports/trial_global_route.hold.txt $(FAST_TRIAL)/groute.hold.txt
 	python3 scripts/path_groups.py --report $(FAST_TRIAL)/groute --period 9.0 > $(FAST_TRIAL)/groups_groute.txt
 	python3 scripts/layout_png.py $(LMH_FAST_BUILD)/5_1_stitch.odb $(FAST_TRIAL)/layout_place.png
+
+# HIT REGISTER COPIES
+# Synthesis merges equal registers, so the check reads every bank's copies of the forward hits in the netlist.
+# The case synthesizes the grade's sources without the keep on the one-bit register module, and must fail.
+FAST_COPIES_CASE := build/lmh-fast-cases/hit_no_keep
+.PHONY: check-hit-copies-fast check-hit-copies-fast-case
+check-hit-copies-fast: fast-synth
+	python3 scripts/check_hit_copies.py --netlist $(LMH_FAST_BUILD)/1_synth.v
+
+check-hit-copies-fast-case: fast-source
+	@rm -rf $(FAST_COPIES_CASE) && mkdir -p $(FAST_COPIES_CASE)/logs
+	cp -R $(FAST_SOURCE_DIR)/rtl $(FAST_COPIES_CASE)/rtl
+	sed -i -f tests/cases/fast_hit_no_keep.sed $(FAST_COPIES_CASE)/rtl/lmh_bank.sv
+	@! grep -q keep_hierarchy $(FAST_COPIES_CASE)/rtl/lmh_bank.sv || { echo "the case kept the keep"; exit 1; }
+	TMPDIR=/tmp LMH_BUILD=$(FAST_COPIES_CASE) LMH_GRADE=fast \
+	  LMH_RTL_FILES="$$(for file in $(LMH_FAST_RTL); do echo $(FAST_COPIES_CASE)/rtl/$${file##*/}; done)" \
+	  yosys -q -l $(FAST_COPIES_CASE)/logs/1_synth.log -c flow/synth.tcl
+	@if python3 scripts/check_hit_copies.py --netlist $(FAST_COPIES_CASE)/1_synth.v > $(FAST_COPIES_CASE)/check.out 2>&1; then \
+	  cat $(FAST_COPIES_CASE)/check.out; echo "the copy check passed a netlist synthesized without the keep"; exit 1; fi
+	@grep -m 3 '^FAIL hit copies: gen_bank' $(FAST_COPIES_CASE)/check.out || \
+	  { cat $(FAST_COPIES_CASE)/check.out; echo "the copy check failed, but not on a missing copy"; exit 1; }
+	@echo "the copy check fails on a netlist synthesized without the keep, as it must"

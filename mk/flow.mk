@@ -8,12 +8,13 @@ LMH_LAYOUT_SETTINGS ?=
 LMH_FEED_FILE ?= signoff/lmh.feed.toml
 LMH_FEED_PREFIX ?=
 LMH_CHECK_SETTINGS ?=
+LMH_LAYOUT_STEPS ?=
 # The clock grade selects the clk_core period and the SDC pair (flow/settings.tcl).
 LMH_GRADE ?= base
 LMH_SDC_PREFIX := flow/lmh_$(if $(filter base,$(LMH_GRADE)),,$(LMH_GRADE)_)
 LMH_SDC := $(LMH_SDC_PREFIX)func.sdc $(LMH_SDC_PREFIX)shift.sdc
 LMH_OPENROAD = LMH_BUILD=$(LMH_BUILD) LMH_LAYOUT_SETTINGS=$(LMH_LAYOUT_SETTINGS) LMH_CHECK_SETTINGS=$(LMH_CHECK_SETTINGS) \
-  LMH_GRADE=$(LMH_GRADE) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
+  LMH_LAYOUT_STEPS=$(LMH_LAYOUT_STEPS) LMH_GRADE=$(LMH_GRADE) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
 LMH_COMMON := flow/settings.tcl flow/layout_settings.tcl flow/layout_shared.tcl flow/common.tcl $(LMH_SDC) $(LMH_LAYOUT_SETTINGS)
 
 # A constraint that names nothing shows only as an STA warning, so every stage log is searched for one.
@@ -42,8 +43,8 @@ $(eval $(call lmh_stamp,scan,$(LMH_BUILD)/2_floorplan.odb flow/scan_replace.tcl 
 $(eval $(call lmh_stamp,pdn,$(LMH_BUILD)/3_scan.odb flow/pdn.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,place,$(LMH_BUILD)/4_pdn.odb flow/place.tcl $(LMH_COMMON)))
 $(eval $(call lmh_stamp,stitch,$(LMH_BUILD)/5_place.odb flow/scan_stitch.tcl flow/spares.tcl $(LMH_COMMON)))
-$(eval $(call lmh_stamp,cts,$(LMH_BUILD)/5_1_stitch.odb flow/cts.tcl flow/clock_lead.tcl $(LMH_COMMON)))
-$(eval $(call lmh_stamp,route,$(LMH_BUILD)/6_cts.odb flow/route.tcl flow/clock_lead.tcl $(LMH_COMMON)))
+$(eval $(call lmh_stamp,cts,$(LMH_BUILD)/5_1_stitch.odb flow/cts.tcl flow/clock_lead.tcl $(LMH_COMMON) $(LMH_LAYOUT_STEPS)))
+$(eval $(call lmh_stamp,route,$(LMH_BUILD)/6_cts.odb flow/route.tcl flow/clock_lead.tcl $(LMH_COMMON) $(LMH_LAYOUT_STEPS)))
 $(eval $(call lmh_stamp,final,$(LMH_BUILD)/7_route.odb flow/final.tcl flow/stream_gds.py $(LMH_COMMON)))
 
 # STAGES

@@ -2,7 +2,9 @@
 THREADS ?= 8
 LMH_BUILD ?= build/lmh
 LMH_VIEWS ?= build/views
-LMH_VIEWS_OPENROAD = LMH_GRADE=$(LMH_GRADE) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
+VIEW_GRADE ?= $(LMH_GRADE)
+LMH_VIEWS_OPENROAD = LMH_GRADE=$(VIEW_GRADE) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
+VIEW_SDC_PREFIX = flow/lmh_$(if $(filter base,$(VIEW_GRADE)),,$(VIEW_GRADE)_)
 LMH_VIEWS_CORNERS := slow typ fast
 LMH_VIEWS_SPEFS := slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef
 LMH_VIEWS_MODES := func shift
@@ -26,9 +28,13 @@ LMH_VIEWS_COMPACT_ECO_DB ?= build/lmh-compact-eco/9_eco.odb
 LMH_VIEWS_COMPACT_ECO_GDS ?= build/lmh-compact-eco/9_eco.gds
 LMH_VIEWS_COMPACT_ECO_NETLIST ?= build/lmh-compact-eco/9_eco.v
 LMH_VIEWS_COMPACT_ECO_PARASITICS ?= build/signoff/lmh-compact-eco/parasitics
+LMH_VIEWS_FAST_DB ?= build/lmh-fast/8_final.odb
+LMH_VIEWS_FAST_GDS ?= build/lmh-fast/8_final.gds
+LMH_VIEWS_FAST_NETLIST ?= build/lmh-fast/8_final.v
+LMH_VIEWS_FAST_PARASITICS ?= build/signoff/lmh-fast/parasitics
 
 # Revision $(1) from database $(2), GDS $(3), netlist $(4), sign-off extraction $(5), event pin table $(6) with
-# its prefix $(7), and layout settings $(8), whose corners the timing models take.
+# its prefix $(7), layout settings $(8), whose corners the timing models take, and clock grade $(9).
 define view_revision
 views-inputs-$(1) views-$(1): VIEW_REVISION = $(1)
 views-inputs-$(1) views-$(1): VIEW_DB = $(2)
@@ -38,21 +44,24 @@ views-inputs-$(1) views-$(1): VIEW_PARASITICS = $(5)
 views-inputs-$(1) views-$(1): VIEW_PIN_TABLE = $(6)
 views-inputs-$(1) views-$(1): VIEW_PIN_PREFIX = $(7)
 views-inputs-$(1) views-$(1): VIEW_SETTINGS = $(8)
+views-inputs-$(1) views-$(1): VIEW_GRADE = $(or $(9),base)
 endef
 $(eval $(call view_revision,base,$(LMH_VIEWS_BASE_DB),$(LMH_VIEWS_BASE_GDS),$(LMH_VIEWS_BASE_NETLIST),$(LMH_VIEWS_BASE_PARASITICS),doc/event_pins.rst,,))
 $(eval $(call view_revision,eco,$(LMH_VIEWS_ECO_DB),$(LMH_VIEWS_ECO_GDS),$(LMH_VIEWS_ECO_NETLIST),$(LMH_VIEWS_ECO_PARASITICS),doc/event_pins.rst,,))
 $(eval $(call view_revision,compact,$(LMH_VIEWS_COMPACT_DB),$(LMH_VIEWS_COMPACT_GDS),$(LMH_VIEWS_COMPACT_NETLIST),$(LMH_VIEWS_COMPACT_PARASITICS),doc/event_pins_compact.rst,compact-,flow/layout_compact.tcl))
 $(eval $(call view_revision,compact-eco,$(LMH_VIEWS_COMPACT_ECO_DB),$(LMH_VIEWS_COMPACT_ECO_GDS),$(LMH_VIEWS_COMPACT_ECO_NETLIST),$(LMH_VIEWS_COMPACT_ECO_PARASITICS),doc/event_pins_compact.rst,compact-,flow/layout_compact.tcl))
+$(eval $(call view_revision,fast,$(LMH_VIEWS_FAST_DB),$(LMH_VIEWS_FAST_GDS),$(LMH_VIEWS_FAST_NETLIST),$(LMH_VIEWS_FAST_PARASITICS),doc/event_pins.rst,,flow/layout_fast.tcl,fast))
 
 # HAND-OFF VIEWS
 # Written after a whole sign-off run of each revision, and nothing is rebuilt. The inputs of every revision are
 # looked for before the first session starts, so that a missing one stops make views at once.
-.PHONY: views views-base views-eco views-compact views-compact-eco views-inputs-base views-inputs-eco \
-  views-inputs-compact views-inputs-compact-eco
-views: views-inputs-base views-inputs-eco views-inputs-compact views-inputs-compact-eco views-base views-eco \
-  views-compact views-compact-eco
+.PHONY: views views-base views-eco views-compact views-compact-eco views-fast views-inputs-base views-inputs-eco \
+  views-inputs-compact views-inputs-compact-eco views-inputs-fast
+views: views-inputs-base views-inputs-eco views-inputs-compact views-inputs-compact-eco views-inputs-fast views-base \
+  views-eco views-compact views-compact-eco views-fast
+	$(MAKE) --no-print-directory check-lef-fast check-lef-fast-case
 
-views-inputs-base views-inputs-eco views-inputs-compact views-inputs-compact-eco:
+views-inputs-base views-inputs-eco views-inputs-compact views-inputs-compact-eco views-inputs-fast:
 	@missing=0; \
 	for input in $(VIEW_DB) $(VIEW_GDS) $(VIEW_NETLIST) $(addprefix $(VIEW_PARASITICS)/,$(LMH_VIEWS_SPEFS)); do \
 	  test -f $$input || { echo "views: no $$input for the $(VIEW_REVISION) revision"; missing=1; }; \
@@ -65,12 +74,13 @@ views-base: views-inputs-base
 views-eco: views-inputs-eco
 views-compact: views-inputs-compact
 views-compact-eco: views-inputs-compact-eco
-views-base views-eco views-compact views-compact-eco:
+views-fast: views-inputs-fast
+views-base views-eco views-compact views-compact-eco views-fast:
 	@$(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(VIEW_DB) LMH_PIN_TABLE=$(VIEW_PIN_TABLE) \
 	  LMH_PIN_PREFIX=$(VIEW_PIN_PREFIX)
 	rm -rf $(LMH_VIEWS)/$(VIEW_REVISION).partial
 	mkdir -p $(LMH_VIEWS)/$(VIEW_REVISION).partial $(LMH_VIEWS)/logs
-	grep -v '^set_driving_cell' $(LMH_SDC_PREFIX)func.sdc > $(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc
+	grep -v '^set_driving_cell' $(VIEW_SDC_PREFIX)func.sdc > $(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc
 	for corner in $(LMH_VIEWS_CORNERS); do \
 	  LMH_VIEW_CORNER=$$corner LMH_VIEW_DB=$(VIEW_DB) LMH_LAYOUT_SETTINGS=$(VIEW_SETTINGS) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
 	    LMH_VIEW_SDC=$(LMH_VIEWS)/logs/$(VIEW_REVISION)_model.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
@@ -78,7 +88,7 @@ views-base views-eco views-compact views-compact-eco:
 	done
 	for mode in $(LMH_VIEWS_MODES); do \
 	  LMH_VIEW_MODE=$$mode LMH_VIEW_DB=$(VIEW_DB) LMH_LAYOUT_SETTINGS=$(VIEW_SETTINGS) LMH_VIEW_SPEF_DIR=$(VIEW_PARASITICS) \
-	    LMH_VIEW_SDC=$(LMH_SDC_PREFIX)$$mode.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
+	    LMH_VIEW_SDC=$(VIEW_SDC_PREFIX)$$mode.sdc LMH_VIEW_DIR=$(LMH_VIEWS)/$(VIEW_REVISION).partial \
 	    $(LMH_VIEWS_OPENROAD) -log $(LMH_VIEWS)/logs/$(VIEW_REVISION)_$$mode.log flow/views.tcl || exit 1; \
 	done
 	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LMH_VIEWS)/logs/$(VIEW_REVISION)_*.log; then \

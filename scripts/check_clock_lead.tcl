@@ -3,6 +3,17 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # LIMITS
 set lead_target 0.8            ;# SRAM clock pins ahead of the registers' mean arrival, slow corner
 set lead_tolerance 0.2
+# A clock grade other than the base takes its lead from its own section of the specification.
+if {$grade ne "base"} {
+  set spec_file [file join [file dirname [info script]] .. doc spec.rst]
+  set spec [open $spec_file]
+  set spec_text [read $spec]
+  close $spec
+  if {![regexp {The grade's SRAM clock lead is ([0-9.]+) ns at the slow corner} $spec_text -> lead_target]} {
+    puts "FAIL lead: $spec_file states no SRAM clock lead for the $grade grade"
+    exit 1
+  }
+}
 set spread_limit 0.5           ;# every register's clock arrival from its clock's mean
 
 set failures 0
