@@ -192,3 +192,34 @@ The plan for spare cells and the metal-only change of ``STATUS[4]`` was reviewed
      - low
      - The release note records the locked files of releases 1.1 and 1.2 with their hashes.
      - the release note
+
+The faster grade was reviewed again after its trial: the requirements, the plan's sections on the grade and on the trial's fixes, the earlier reviews, and the project's RTL, floor patch, synthesis and layout scripts, SDC files, bench and the trial's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 34. The synthesis script maps every adder through the Kogge-Stone choice, so the bank's add that the trial read as a ripple was already a prefix structure before ABC, whose area map gives it about 20 stages of small NAND cells. A prefix add written by hand would come out the same.
+     - high
+     - The add is not rewritten. The hit and clamp selects' fanout was fixed first (rows 35, and the flow's repair of the clamp select), which left the add within its cycle, so the bank needs no ABC run of its own.
+     - the loop on the grade's netlist with no wires (41 cells, +4.119 ns in every bank, ``make report-loop-fast``); the two loop groups at the final database and at sign-off (runs, Faster grade)
+   * - 35. Copies of ``forward_two_hit`` and ``forward_one_hit`` have the same input and clock, so synthesis's ``opt_merge`` folds them into one flop, and a keep attribute on the variable marks only the wire.
+     - medium
+     - Each copy is a one-bit register module kept as its own hierarchy through synthesis.
+     - ``make check-hit-copies-fast`` (every bank holds its 64 copies); ``check-hit-copies-fast-case`` (without the keep, 48 copies are missing); the bank's proof
+   * - 36. The plan traded the SRAM lead between read setup and write-pin setup alone. The write data pins need more hold than the lead at the slow corner, and a shorter lead would put hold cells on the write data, in series with the loop's write.
+     - medium
+     - The lead stays 0.8 ns: the read path it feeds is the grade's tightest group, and the write pins keep more than 0.9 ns once the hit copies are in, so no budget calls for a shorter lead. No hold cell lands on a write data pin.
+     - hold cells by SRAM pin after the tree stage (none on ``B_DIN``); setup of the write pins and the SRAM read at the final database and at sign-off; sign-off hold
+   * - 37. The split floor flag removes ``u_control.floored_reg``, which the shared layout settings name as the spare flops' clock reference, so the grade's stitch stage would stop on a missing register.
+     - low
+     - The grade's own layout settings name ``u_control.clear_chosen_reg``; the shared settings are unchanged.
+     - the grade's flow through the stitch stage; the derivative's stitched DEF in the next whole run
+   * - 38. The floor revision's clamp has four results (the sum, 0x7FFFFFFF, zero, and 0x80000000 when a negative overflow comes with ``add_delayed`` low), where the plan listed three. The fourth cannot occur at the top, but a bank equivalence with free inputs fails on it.
+     - low
+     - The clamp keeps all four results.
+     - the bank's proof, whose inputs are free

@@ -94,8 +94,8 @@ Hand-off views
 
 Every revision is handed off as the same set of files. ``make views``
 writes them after each revision's sign-off run, into
-``build/views/base/``, ``eco/``, ``compact/`` and ``compact-eco/``
-(``make views-base`` and the like write one of them). Every view
+``build/views/base/``, ``eco/``, ``compact/``, ``compact-eco/`` and
+``fast/`` (``make views-base`` and the like write one of them). Every view
 comes from the revision's signed-off database with its netlist and GDS, and
 from the extraction of its sign-off run. Nothing is rebuilt, and the run
 stops before it writes anything when an input of any revision is
@@ -264,4 +264,27 @@ two SDC files are byte for byte the derivative's (eighth whole run), so the
 top's floorplan, routing and constraints stay as they are. Like the
 derivative's, its timing models are written with the derivative's corners:
 the flow platform's cell Liberty, which sign-off reads.
+
+Faster grade
+------------
+
+The faster grade (``lmh-fast``) runs ``clk_core`` at 9.0 ns (111.1 MHz)
+and drops into the base's place on a chip whose coincidence sorter delivers
+111 M events/s. Its outline, pins, pin layers and shapes, pin order, power
+straps, feed points and obstruction layers are the base's, so the chip's
+floorplan, power grid and routing stay as they are when its abstract
+replaces the base's. ``make views`` writes its views into
+``build/views/fast/`` (``make views-fast``) and then compares its abstract
+LEF with the base's: size, every pin's name, direction, use, layers and
+shapes, and the obstruction layers (``make check-lef-fast``; a copy with
+one moved pin fails, ``make check-lef-fast-case``).
+
+Use the grade's Liberty models, netlist, SPEF files, SDC files and GDS
+together, and none of the base's with them. Its port budgets are the
+base's in ns (6.5 ns on the event port, 4.5 ns on the readout port, 12.5 ns
+on APB), and ``clk_core`` reaches it at 9.0 ns, so the chip's constraints
+change only in the clock's period. Its function is the ECO revision's
+(floor at zero, ``STATUS[3]``), cycle for cycle at every port. The test
+program's chain lengths come from the grade's netlist, since its scan order
+follows its own placement.
 

@@ -653,6 +653,64 @@ The revision's tests add these cases:
   reads 0
 * a core reset clears the flag.
 
+Faster grade
+------------
+
+The faster grade (``lmh-fast``) takes 111 M events/s in the base's place.
+``clk_core`` runs at 9.0 ns (111.1 MHz), and the outline, pins, pin order,
+power grid and feed points are the base's, so its abstract replaces the
+base's in the same place. Its function is the ECO revision's (floor at
+zero, ``STATUS[3]``), and every port keeps that revision's cycle: the
+latency, the 10 CORDIC iterations, the readout and APB sequences and the
+event port are the same, and the same bench and model judge both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base and ECO revision
+     - faster grade
+   * - ``clk_core``
+     - 10.0 ns (100 MHz)
+     - 9.0 ns (111.1 MHz)
+   * - ``pclk``, scan shift
+     - 25 ns, 40 ns
+     - the same
+   * - event port, from the sorter
+     - 6.5 ns in and out, 3.2 ns left inside the block after the 0.3 ns
+       uncertainty
+     - the same 6.5 ns, 2.2 ns left inside
+   * - readout port
+     - 4.5 ns in and out, 5.2 ns left inside
+     - the same 4.5 ns, 4.2 ns left inside
+   * - reset and crossing bounds
+     - 10.0 ns
+     - 9.0 ns
+   * - SRAM clock lead
+     - 0.8 ns
+     - 0.8 ns
+
+The grade's SRAM clock lead is 0.8 ns at the slow corner, within 0.2 ns, as
+in the base. The lead was kept because the bank's SRAM read path, which the
+lead feeds, is the grade's tightest path group after layout, while the
+write pins keep more than 1 ns.
+
+At 111.1 M events/s a bin that takes every event at weight 1.0 saturates
+after 294.9 us, and with events spread evenly over the 8192 bins the bins
+saturate after 8192 x 32768 / 1.111 x 10^8 = 2.42 s. Frames of preview are
+kept shorter than that.
+
+Two units differ inside, with the same behaviour at their ports:
+
+* Each bank keeps one copy of each registered forward hit
+  (``forward_one_hit``, ``forward_two_hit``) for each byte of the operand
+  select, so that no hit drives all 32 bits through a chain of buffers.
+* The floor flag is one sticky register a bank in the control unit
+  (``floored_bank[7:0]``), each set by its own bank's floor term, all
+  cleared by the core reset and at the edges that end a readout or a clear.
+  ``STATUS[3]`` is the OR of the eight registers, so it reads 1 from the
+  same edge as the ECO revision's single register.
+
 Model checking
 --------------
 

@@ -53,6 +53,22 @@ proc clock_nets_above {inst} {
   return $nets
 }
 
+# The first cell above a register's clock pin that is not a buffer: its clock gate, or the clock port.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm A] eq "NULL"} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
 proc worst_hold_slack {insts} {
   set worst 1e9
   foreach inst $insts {
@@ -68,22 +84,33 @@ proc layout_tree {} {
   if {[llength $registers] == 0} {
     error "no event input registers found"
   }
-  set located {}
-  foreach inst $registers {
-    lassign [[$inst findITerm CLK] getAvgXY] - x y
-    lappend located [list $inst $x $y]
-  }
-  set located [lsort -integer -index 2 $located]
   set target [expr {$::hold_repair_margin + 0.03}]
   puts [format "EVENT LEAVES %d registers, worst input hold %.3f ns before, target %.3f ns" \
     [llength $registers] [worst_hold_slack $registers] $target]
 
-  set count [expr {int(ceil([llength $located] / double($::event_leaf_size)))}]
-  set size [expr {int(ceil([llength $located] / double($count)))}]
-  for {set group 0} {$group < $count} {incr group} {
-    set members [lrange $located [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  # Registers move only within their own clock gate's tree, and only those that miss the target.
+  set sources {}
+  foreach inst $registers {
+    if {[worst_hold_slack [list $inst]] >= $target} continue
+    lassign [[$inst findITerm CLK] getAvgXY] - x y
+    dict lappend sources [clock_source $inst] [list $inst $x $y]
+  }
+  set groups {}
+  dict for {source located} $sources {
+    set located [lsort -integer -index 2 $located]
+    set count [expr {int(ceil([llength $located] / double($::event_leaf_size)))}]
+    set size [expr {int(ceil([llength $located] / double($count)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      lappend groups [lrange $located [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
+    puts "EVENT LEAVES [llength $located] registers below $source in $count groups"
+  }
+
+  set group -1
+  foreach members $groups {
+    incr group
     set insts [lmap member $members { lindex $member 0 }]
-    set sources [lrange [clock_nets_above [lindex $insts 0]] 1 end]
+    set candidates [lrange [clock_nets_above [lindex $insts 0]] 1 end]
     set name clk_core_event_leaf_$group
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::event_leaf_master] $name]
     set leaf_net [odb::dbNet_create $block ${name}_net]
@@ -103,7 +130,7 @@ proc layout_tree {} {
     $leaf setPlacementStatus PLACED
 
     set input [$leaf findITerm A]
-    foreach source $sources {
+    foreach source $candidates {
       if {[clock_load_count $source] >= 8} continue
       if {[$input getNet] ne "NULL"} {
         $input disconnect

@@ -35,10 +35,28 @@ fast-source: $(FAST_SOURCE_DIR)/design.json
 
 # FLOW
 FAST_STAGES := synth floorplan scan pdn place stitch cts route final
-.PHONY: fast $(addprefix fast-,$(FAST_STAGES))
-fast: fast-final
+.PHONY: fast fast-closure $(addprefix fast-,$(FAST_STAGES))
+fast: fast-closure
 $(addprefix fast-,$(FAST_STAGES)): fast-source
 	$(LMH_FAST_MAKE) $(@:fast-%=%)
+
+# CLOSURE
+# The grade's last stage works on the routed and extracted database: each SRAM group's clock lead is read from the
+# extraction and set by removing or adding a delay cell of its branch, and the touched nets are routed again.
+LMH_FAST_CLOSURE := $(LMH_FAST_BUILD)/9_closure.odb
+FAST_CLOSURE_INPUTS := flow/fast_closure.tcl flow/clock_lead.tcl flow/stream_gds.py flow/settings.tcl \
+  flow/layout_settings.tcl flow/layout_shared.tcl flow/common.tcl flow/lmh_fast_func.sdc flow/lmh_fast_shift.sdc \
+  $(LMH_FAST_SETTINGS) $(LMH_FAST_STEPS)
+$(eval $(call lmh_stamp,closure,$(LMH_FAST_BUILD)/8_final.odb $(LMH_FAST_BUILD)/8_final.spef $(FAST_CLOSURE_INPUTS),$(LMH_FAST_BUILD)))
+
+fast-closure: fast-final
+	$(MAKE) --no-print-directory $(LMH_FAST_CLOSURE)
+
+$(LMH_FAST_CLOSURE): $(LMH_FAST_BUILD)/stamps/closure.sha256
+	LMH_BUILD=$(LMH_FAST_BUILD) $(FAST_OPENROAD) -log $(LMH_FAST_BUILD)/logs/9_closure.log flow/fast_closure.tcl
+	$(call lmh_log_check,$(LMH_FAST_BUILD)/logs/9_closure.log)
+	klayout -b -r flow/stream_gds.py -rd def_file=$(LMH_FAST_BUILD)/9_closure.def -rd gds_file=$(LMH_FAST_BUILD)/9_closure.gds \
+	  > $(LMH_FAST_BUILD)/logs/9_gds.log 2>&1 || { tail -20 $(LMH_FAST_BUILD)/logs/9_gds.log; rm -f $@; exit 1; }
 
 # SIGN-OFF CHECKS
 .PHONY: check-function-fast check-early-fast
@@ -54,16 +72,16 @@ check-early-fast: fast-place
 check-floorplan-fast check-feed-points-fast: fast-source
 	$(LMH_FAST_MAKE) $(@:%-fast=%)
 
-check-pin-order-fast: fast-final
-	$(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(LMH_FAST_BUILD)/8_final.odb
+check-pin-order-fast: fast-closure
+	$(MAKE) --no-print-directory check-pin-order LMH_PIN_DB=$(LMH_FAST_CLOSURE)
 
 # ROUTED GRADE CHECKS
 # The grade's routed database with its own settings: the loop at 9.0 ns, the lead that the specification states,
 # the base's die goals, and the spare cells as its stitch stage listed them.
 FAST_OWN_CHECKS := four-state-fast scan-shift-fast check-clock-lead-fast check-layout-fast check-loop-fast \
   check-feed-points-fast check-pin-order-fast check-floorplan-fast check-spares-fast check-spare-reach-fast \
-  check-hit-copies-fast check-proofs-fast
-FAST_SPARES = $(MAKE) --no-print-directory SPARE_DB=$(LMH_FAST_BUILD)/8_final.odb SPARE_LIST=$(LMH_FAST_BUILD)/spares.tsv \
+  check-hit-copies-fast check-proofs-fast check-clock-lead-fast-case
+FAST_SPARES = $(MAKE) --no-print-directory SPARE_DB=$(LMH_FAST_CLOSURE) SPARE_LIST=$(LMH_FAST_BUILD)/spares.tsv \
   LMH_COMPACT_SETTINGS=$(LMH_FAST_SETTINGS)
 
 .PHONY: fast-checks four-state-fast scan-shift-fast check-clock-lead-fast check-layout-fast check-loop-fast \
@@ -74,13 +92,13 @@ fast-checks:
 four-state-fast: fast-source
 	$(MAKE) four-state VERIFY_DIR=build/verify-fast VERIFY_RTL="$(LMH_FAST_RTL)"
 
-scan-shift-fast: fast-final
-	$(MAKE) scan-shift VERIFY_DIR=build/verify-fast SCAN_NETLIST=$(LMH_FAST_BUILD)/8_final.v
+scan-shift-fast: fast-closure
+	$(MAKE) scan-shift VERIFY_DIR=build/verify-fast SCAN_NETLIST=$(LMH_FAST_BUILD)/9_closure.v
 
-check-clock-lead-fast check-layout-fast check-loop-fast: fast-final
-	$(LMH_FAST_MAKE) $(@:%-fast=%)
+check-clock-lead-fast check-layout-fast check-loop-fast: fast-closure
+	$(LMH_FAST_MAKE) LMH_FINAL=9_closure $(@:%-fast=%)
 
-check-spares-fast check-spare-reach-fast: fast-final
+check-spares-fast check-spare-reach-fast: fast-closure
 	$(FAST_SPARES) $(@:%-fast=%-compact)
 
 # TRIAL REPORTS
@@ -140,3 +158,25 @@ check-hit-copies-fast-case: fast-source
 	@grep -m 3 '^FAIL hit copies: gen_bank' $(FAST_COPIES_CASE)/check.out || \
 	  { cat $(FAST_COPIES_CASE)/check.out; echo "the copy check failed, but not on a missing copy"; exit 1; }
 	@echo "the copy check fails on a netlist synthesized without the keep, as it must"
+
+# The loop's depth and timing on the synthesized netlist, with no wires and ideal clocks, for each bank.
+.PHONY: report-loop-fast
+report-loop-fast: fast-synth
+	@mkdir -p $(LMH_FAST_BUILD)/reports
+	LOOP_NETLIST=$(LMH_FAST_BUILD)/1_synth.v LMH_BUILD=$(LMH_FAST_BUILD)/trial $(FAST_OPENROAD) \
+	  -log $(LMH_FAST_BUILD)/logs/loop_unwired.log scripts/loop_unwired.tcl
+	grep '^LOOP' $(LMH_FAST_BUILD)/logs/loop_unwired.log > $(LMH_FAST_BUILD)/reports/loop_unwired.txt
+
+# The case states a 0.5 ns lead in a copy of the specification, and the lead check must refuse the grade's 0.8 ns.
+FAST_LEAD_CASE := build/lmh-fast-cases/lead_spec
+.PHONY: check-clock-lead-fast-case
+check-clock-lead-fast-case: fast-closure
+	@rm -rf $(FAST_LEAD_CASE) && mkdir -p $(FAST_LEAD_CASE)
+	sed -f tests/cases/fast_lead_spec.sed doc/spec.rst > $(FAST_LEAD_CASE)/spec.rst
+	@! cmp -s doc/spec.rst $(FAST_LEAD_CASE)/spec.rst || { echo "the case left the specification's lead as it is"; exit 1; }
+	@if CHECK_SPEC=$(FAST_LEAD_CASE)/spec.rst CHECK_DB=$(LMH_FAST_CLOSURE) CHECK_SPEF=$(LMH_FAST_BUILD)/9_closure.spef \
+	  LMH_BUILD=$(FAST_LEAD_CASE) $(FAST_OPENROAD) -log $(FAST_LEAD_CASE)/check.log scripts/check_clock_lead.tcl \
+	  > /dev/null 2>&1; then echo "check_clock_lead passed a lead that the specification does not state"; exit 1; fi
+	@grep -q 'INFO lead: .* states 0.5 ns' $(FAST_LEAD_CASE)/check.log && grep -q '^FAIL lead: ' $(FAST_LEAD_CASE)/check.log || \
+	  { echo "check_clock_lead failed, but not on the stated lead"; exit 1; }
+	@echo "check_clock_lead fails on a lead that the specification does not state, as it must"

@@ -9,6 +9,8 @@ LMH_FEED_FILE ?= signoff/lmh.feed.toml
 LMH_FEED_PREFIX ?=
 LMH_CHECK_SETTINGS ?=
 LMH_LAYOUT_STEPS ?=
+# The routed checks read the final stage's database, or a later one that a layout names.
+LMH_FINAL ?= 8_final
 # The clock grade selects the clk_core period and the SDC pair (flow/settings.tcl).
 LMH_GRADE ?= base
 LMH_SDC_PREFIX := flow/lmh_$(if $(filter base,$(LMH_GRADE)),,$(LMH_GRADE)_)
@@ -141,8 +143,8 @@ check-layout-slot-case: $(LMH_BUILD)/8_final.odb
 
 # ROUTED DESIGN CHECKS
 .PHONY: check-clock-lead check-clock-lead-case check-layout check-layout-case check-loop check-loop-case
-check-clock-lead: $(LMH_BUILD)/8_final.odb
-	CHECK_DB=$(LMH_BUILD)/8_final.odb CHECK_SPEF=$(LMH_BUILD)/8_final.spef \
+check-clock-lead: $(LMH_BUILD)/$(LMH_FINAL).odb
+	CHECK_DB=$(LMH_BUILD)/$(LMH_FINAL).odb CHECK_SPEF=$(LMH_BUILD)/$(LMH_FINAL).spef \
 	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_clock_lead.log scripts/check_clock_lead.tcl
 
 # The case moves one bank's SRAM clock pins onto a register leaf, and the check must name the lost lead.
@@ -157,8 +159,8 @@ check-clock-lead-case: $(LMH_BUILD)/6_cts.odb
 	  { echo "check_clock_lead failed, but not on bank 0's lead"; exit 1; }
 	@echo "check_clock_lead fails on a bank clocked with the registers, as it must"
 
-check-layout: $(LMH_BUILD)/8_final.odb
-	CHECK_DB=$(LMH_BUILD)/8_final.odb $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_layout.log scripts/check_layout.tcl
+check-layout: $(LMH_BUILD)/$(LMH_FINAL).odb
+	CHECK_DB=$(LMH_BUILD)/$(LMH_FINAL).odb $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_layout.log scripts/check_layout.tcl
 
 # The case draws a supply strap on TopMetal2, and the check must find it.
 check-layout-case: $(LMH_BUILD)/8_final.odb
@@ -172,8 +174,8 @@ check-layout-case: $(LMH_BUILD)/8_final.odb
 	  { echo "check_layout failed, but not on TopMetal2"; exit 1; }
 	@echo "check_layout fails on a TopMetal2 strap, as it must"
 
-check-loop: $(LMH_BUILD)/8_final.odb
-	CHECK_DB=$(LMH_BUILD)/8_final.odb CHECK_SPEF=$(LMH_BUILD)/8_final.spef \
+check-loop: $(LMH_BUILD)/$(LMH_FINAL).odb
+	CHECK_DB=$(LMH_BUILD)/$(LMH_FINAL).odb CHECK_SPEF=$(LMH_BUILD)/$(LMH_FINAL).spef \
 	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_loop.log scripts/check_loop.tcl
 
 # The case gives bank 3's loop two cycles, and the check must refuse it.

@@ -28,9 +28,9 @@ LMH_VIEWS_COMPACT_ECO_DB ?= build/lmh-compact-eco/9_eco.odb
 LMH_VIEWS_COMPACT_ECO_GDS ?= build/lmh-compact-eco/9_eco.gds
 LMH_VIEWS_COMPACT_ECO_NETLIST ?= build/lmh-compact-eco/9_eco.v
 LMH_VIEWS_COMPACT_ECO_PARASITICS ?= build/signoff/lmh-compact-eco/parasitics
-LMH_VIEWS_FAST_DB ?= build/lmh-fast/8_final.odb
-LMH_VIEWS_FAST_GDS ?= build/lmh-fast/8_final.gds
-LMH_VIEWS_FAST_NETLIST ?= build/lmh-fast/8_final.v
+LMH_VIEWS_FAST_DB ?= build/lmh-fast/9_closure.odb
+LMH_VIEWS_FAST_GDS ?= build/lmh-fast/9_closure.gds
+LMH_VIEWS_FAST_NETLIST ?= build/lmh-fast/9_closure.v
 LMH_VIEWS_FAST_PARASITICS ?= build/signoff/lmh-fast/parasitics
 
 # Revision $(1) from database $(2), GDS $(3), netlist $(4), sign-off extraction $(5), event pin table $(6) with

@@ -6,13 +6,18 @@ set lead_tolerance 0.2
 # A clock grade other than the base takes its lead from its own section of the specification.
 if {$grade ne "base"} {
   set spec_file [file join [file dirname [info script]] .. doc spec.rst]
+  if {[info exists ::env(CHECK_SPEC)] && $::env(CHECK_SPEC) ne ""} {
+    set spec_file $::env(CHECK_SPEC)
+  }
   set spec [open $spec_file]
   set spec_text [read $spec]
   close $spec
-  if {![regexp {The grade's SRAM clock lead is ([0-9.]+) ns at the slow corner} $spec_text -> lead_target]} {
+  set pattern {The\s+grade's\s+SRAM\s+clock\s+lead\s+is\s+([0-9.]+)\s+ns\s+at\s+the\s+slow\s+corner}
+  if {![regexp $pattern $spec_text -> lead_target]} {
     puts "FAIL lead: $spec_file states no SRAM clock lead for the $grade grade"
     exit 1
   }
+  puts "INFO lead: $spec_file states $lead_target ns for the $grade grade"
 }
 set spread_limit 0.5           ;# every register's clock arrival from its clock's mean
 

@@ -12,7 +12,14 @@ read_db $::env(REPORT_DB)
 set ::clock_tree_built $::env(REPORT_TREE)
 read_sdc [set ${mode}_sdc]
 set_parasitics
-estimate_parasitics -placement
+# A routed database is read with its extraction, one SPEF a corner named PREFIX_CORNER.spef.
+if {[info exists ::env(REPORT_SPEF_PREFIX)] && $::env(REPORT_SPEF_PREFIX) ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(REPORT_SPEF_PREFIX)_$corner.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # PATHS
 report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -format summary \

@@ -7,5 +7,5 @@ variant = "fast"
 
 [files]
 synth = "build/lmh-fast/1_synth.v"
-odb = "build/lmh-fast/8_final.odb"
-gds = "build/lmh-fast/8_final.gds"
+odb = "build/lmh-fast/9_closure.odb"
+gds = "build/lmh-fast/9_closure.gds"
