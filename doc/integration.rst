@@ -283,7 +283,11 @@ Use the grade's Liberty models, netlist, SPEF files, SDC files and GDS
 together, and none of the base's with them. Its port budgets are the
 base's in ns (6.5 ns on the event port, 4.5 ns on the readout port, 12.5 ns
 on APB), and ``clk_core`` reaches it at 9.0 ns, so the chip's constraints
-change only in the clock's period. Its function is the ECO revision's
+change only in the clock's period. On the sign-off workload at 111 MHz
+it draws 181.1 mW at the typical corner (89.5 mW in the SRAMs), against
+160.4 mW for the ECO revision at 100 MHz, so the chip's supply budget for
+the block grows by about an eighth; the static drop at the base's feed
+points is 0.084% (VSS) and 0.073% (VDD). Its function is the ECO revision's
 (floor at zero, ``STATUS[3]``), cycle for cycle at every port. The test
 program's chain lengths come from the grade's netlist, since its scan order
 follows its own placement.

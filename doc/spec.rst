@@ -692,13 +692,49 @@ event port are the same, and the same bench and model judge both.
 
 The grade's SRAM clock lead is 0.8 ns at the slow corner, within 0.2 ns, as
 in the base. The lead was kept because the bank's SRAM read path, which the
-lead feeds, is the grade's tightest path group after layout, while the
-write pins keep more than 1 ns.
+lead feeds, is among the grade's tightest path groups after layout, while
+the write pins keep more than 0.8 ns and their hold needs no delay cell.
+The grade's last layout stage sets each SRAM group's lead on the extracted
+database.
 
 At 111.1 M events/s a bin that takes every event at weight 1.0 saturates
 after 294.9 us, and with events spread evenly over the 8192 bins the bins
 saturate after 8192 x 32768 / 1.111 x 10^8 = 2.42 s. Frames of preview are
 kept shorter than that.
+
+The grade's setup slack at the slow corner, measured on its signed-off
+database with its extraction (the flow's reading, which lies within
+0.05 ns of sign-off on the ten worst paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack at 9.0 ns
+   * - event input, pin to register (2.2 ns left inside)
+     - +0.286 ns
+   * - ``ev_ready`` output
+     - +0.523 ns
+   * - readout ports
+     - +0.631 ns
+   * - bank SRAM read, clock to read register (0.8 ns lead)
+     - +0.437 ns
+   * - coordinate SRAM read
+     - +1.743 ns
+   * - transform products
+     - +0.613 ns
+   * - weights
+     - +0.491 ns
+   * - bin map
+     - +0.972 ns
+   * - bank loop, forward register to forward register
+     - +0.875 ns
+   * - bank loop to the SRAM write pins
+     - +0.828 ns
+   * - floor flag terms
+     - +1.356 ns
+   * - crossbar register to the banks
+     - +5.662 ns
 
 Two units differ inside, with the same behaviour at their ports:
 

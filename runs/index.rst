@@ -271,6 +271,36 @@ Runs
      - 0
      -
      - 4,459 buffers added ahead of placement, 54% after the tree
+   * - faster grade, first routed layout (grade's RTL patch)
+     - 9bb340c, working tree
+     - GDS and whole sign-off
+     - +0.325 (slow, SRAM read)
+     - 0.000
+     - +0.057 (fast, ``apb_wdata[25]``)
+     - 0
+     - 0 (DRC and LVS pass); gatesim, equivalence and rtl fail
+       (``event_valid`` moved onto a gated leaf)
+     - 54.51%, 2,156 spares
+   * - faster grade, second routed layout
+     - 256d3b6, working tree
+     - GDS and whole sign-off of ``8_final``
+     - +0.325 (slow, SRAM read)
+     - 0.000
+     - +0.057 (fast)
+     - 0
+     - 0 (DRC and LVS pass); every check passed but the record, which
+       had no row yet; the lead check failed on the tables (0.564 ns)
+     - 54.51%
+   * - faster grade with the closure stage
+     - 256d3b6, working tree
+     - GDS and whole sign-off of ``9_closure``
+     - +0.327 (slow, ``ev_data[3]``)
+     - 0.000
+     - +0.057 (fast)
+     - 0
+     - 0 (DRC and LVS pass); SIGNOFF PASS lmh-fast, 29 passed;
+       leads 0.702 to 0.830 ns
+     - 54.51%, 67,381 cells with 2,156 spares
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),
@@ -282,7 +312,8 @@ and the ECO trial), ``eco.rst`` (the ECO revision on the frozen base),
 compact derivative's outline, floorplan attempts, spare cells, trial runs
 and figures), ``compact_eco.rst`` (the metal-only ECO), ``bench_clocks.rst`` (the
 bench's clock alignment at any period), ``fast_trial.rst`` (the faster
-grade's trial at 9.0 ns), and
+grade's trial at 9.0 ns), ``fast.rst`` (the faster grade's restructuring,
+layout and sign-off), and
 ``signoff.csv`` (the figures that the sign-off command's record check
 compares with; written by ``make signoff SIGNOFF_FLAGS=--record``, not by
 hand).

@@ -68,3 +68,20 @@ lmh-eco,setup_slack_ns,0.639593
 lmh-eco,synth_cells,56718
 lmh-eco,timed_endpoints,23072
 lmh-eco,wire_length_um,3.42351e+06
+lmh-fast,bench_cycles,22537
+lmh-fast,bench_throughput_pct,100
+lmh-fast,bench_workload_end_ns,127464
+lmh-fast,bench_workload_start_ns,28462
+lmh-fast,cell_area_um2,986404
+lmh-fast,core_area_um2,5.97905e+06
+lmh-fast,die_area_um2,6.08671e+06
+lmh-fast,excepted_endpoints,2472
+lmh-fast,exceptions,15
+lmh-fast,hold_slack_ns,0.057173
+lmh-fast,max_delays_ns,9
+lmh-fast,period_ns,9
+lmh-fast,power_mw,181.137
+lmh-fast,setup_slack_ns,0.327382
+lmh-fast,synth_cells,56973
+lmh-fast,timed_endpoints,23684
+lmh-fast,wire_length_um,3.48596e+06

@@ -1,0 +1,373 @@
+Faster grade at 9.0 ns: restructuring, layout and sign-off
+===========================================================
+
+The faster grade ``lmh-fast`` runs ``clk_core`` at 9.0 ns in the base's
+outline, pins, grid and feed points, with the floor revision's function.
+The trial (runs, Faster grade trial) took the floor revision's netlist
+through the tree stage and read -0.840 ns at global route. This record
+covers the grade's own RTL patch, its proofs, the flow's changes, the first
+routed layouts and their sign-off. The figures are from the working tree
+at commit 256d3b6: ``build/lmh-fast/`` built with ``make fast THREADS=8``
+(the route stage took 37 minutes and the closure stage 6), and ``signoff
+run signoff/lmh-fast.toml --record`` on it. No whole run has built the
+grade yet.
+
+What changed
+------------
+
+**RTL of the grade** (``eco/fast/rtl.patch``, applied on top of the floor
+patch to the grade's copy in ``build/lmh-fast/src``):
+
+* Each bank keeps one copy of ``forward_one_hit`` and of
+  ``forward_two_hit`` for each byte of the operand select. A copy is a
+  one-bit register module ``lmh_hit_flop`` with ``keep_hierarchy``, so that
+  synthesis's ``opt_merge`` cannot fold the copies into one flop (design
+  review, finding 35). ``make check-hit-copies-fast`` reads the netlist and
+  fails unless every bank holds all 64 copies, each driving its own net;
+  ``check-hit-copies-fast-case`` synthesizes the grade without the
+  attribute and the check then names 48 missing copies.
+* The floor flag is one sticky register a bank in the control unit
+  (``floored_bank[7:0]``), each set by its own bank's term and all cleared
+  on the edge that ends a readout or a clear; ``floored`` is their OR.
+* The clamp keeps its four results (finding 38). The add is not rewritten
+  (finding 34).
+
+Synthesis gives 56,983 cells (Yosys's count after flattening), 255 more
+than the trial's netlist. On the synthesized netlist with no wires and
+ideal clocks (``make report-loop-fast``), every bank's loop is 41 cells at
++4.119 ns; the derivative's netlist reads 42 cells at +4.077 ns. The add
+itself was therefore never the problem that the trial's paths suggested.
+
+**Proofs** (``make check-proofs-fast``, ``proofs/``, 4 s). Each changed
+unit is put in a miter with the floor revision's unit, every output
+compared in every step, and ``abc pdr`` (with ``aigsmt z3``) proves the
+miter for all steps::
+
+   PROOF lmh_bank: PASS, unbounded proof by abc pdr (2 s)
+   PROOF lmh_control: PASS, unbounded proof by abc pdr (1 s)
+   PROOF case hit_stuck: PASS, lmh_bank fails with a counterexample (u_sram.write_data at step 1, floor_update at step 1)
+   PROOF case flag_late: PASS, lmh_control fails with a counterexample (floored at step 2)
+
+The bank's SRAM and clock gates are cut out, so the SRAM read data and the
+gates' outputs are inputs shared by both sides, and the SRAM and gate pins
+are compared. Both banks start from one arbitrary state with every register
+pair equal (each copy equal to the floor revision's hit register) and reset
+free; the control units start from their own arbitrary states with reset
+held for the first step. The planted cases tie one copy of a hit register
+low and set the flags one edge late. k-induction with smtbmc and z3 did
+not close on either unit (induction starts from unequal states that reset
+never reaches), and a bounded run of the bank reached only 6 steps in 4
+minutes, so the proof is pdr's.
+
+**Bench.** The mutants check drew one mutant in the grade's new operand
+select that the locked bench did not kill: ``gen_bank[7].u_bank``, operand
+bit 20 stuck at 0 when forward register 1 is selected. No locked run
+forwards a bin with bits that high. ``eco/fast/tb.patch`` (131 added lines,
+none removed) adds a forwarded-bytes test at the end of ``+test=floor``,
+since sign-off takes twelve bench runs at most and the floor revision's list
+holds twelve. One bin of a line whose eight weights are odd steps through
+every bit from 0 to 30 in every bank, in blocks of A, A, A, B that forward
+through both registers, and the readout is compared with the model as in
+every run. The floor run grew from 31,562 to 238,337 cycles (2.6 s more).
+The mutant is now caught; a planted fault on bank 5's byte 3 through forward
+register 2 fails too. The one survivor left, ``u_core_cdc.request_seen_low``
+stuck at 1, is in logic that every released revision shares.
+
+**Layout.** The grade's layout settings (``flow/layout_fast.tcl``) name
+``u_control.clear_chosen_reg`` as the spare flops' clock reference, since
+the single floor register is gone (finding 37). The tree and route stages
+run steps of the grade's own (``flow/fast_steps.tcl``, named by
+``LMH_LAYOUT_STEPS``; other revisions have none):
+
+* Event input leaves. Registers on an event input path whose input hold
+  misses the repair margin before any repair are moved, a group of at most
+  seven, onto leaf buffers of their own, driven from higher in their own
+  clock gate's tree until hold clears the margin or the top of the tree is
+  reached.
+
+* Closure. A last stage (``flow/fast_closure.tcl``, ``9_closure``) reads
+  the final database with its extraction, sets each SRAM group's clock lead
+  (below) and routes the touched nets again. The sign-off configuration and
+  the own checks read its database.
+
+The SRAM clock lead stays 0.8 ns (finding 36). The read path that it feeds
+is the grade's tightest group at sign-off, and the write pins keep more
+than 0.9 ns, so a shorter lead would move slack the wrong way. No hold cell
+lands on a write data pin (61 hold cells on SRAM pins after the tree, all
+on address and table data pins).
+
+Before and after by path group
+------------------------------
+
+Worst setup slack at the slow corner, functional mode, in ns. The trial's
+column is the floor revision's netlist at global route before the route
+stage's repair (runs, Faster grade trial). The next column is the grade's
+netlist at the same point, before the event leaves. The last two are the
+grade's database with its extraction, read by the flow
+(``scripts/report_groups.tcl`` with ``REPORT_SPEF_PREFIX``), before and
+after the closure stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - trial, global route
+     - grade, global route
+     - grade, final stage
+     - grade, closure stage
+   * - bank loop to SRAM write pins
+     - -0.840
+     - -0.822
+     - +0.929
+     - +0.828
+   * - floor flag
+     - -0.565
+     - +0.427
+     - +1.356
+     - +1.356
+   * - weights
+     - -0.531
+     - -0.704
+     - +0.491
+     - +0.491
+   * - bank loop
+     - -0.360
+     - -0.022
+     - +0.875
+     - +0.875
+   * - transform products
+     - -0.256
+     - -0.672
+     - +0.613
+     - +0.613
+   * - event input
+     - -0.173
+     - +0.242
+     - +0.286
+     - +0.286
+   * - bin map
+     - -0.110
+     - +0.128
+     - +0.972
+     - +0.972
+   * - bank SRAM read
+     - +0.567
+     - +0.732
+     - +0.325
+     - +0.437
+   * - table SRAM read
+     - +1.921
+     - +1.969
+     - +1.546
+     - +1.743
+
+The weights, the transform products and the bin map were left to the
+flow's sizing and buffering with sign-off's figures, as planned, and need
+no restructuring: the carry-save products were not built.
+
+Sign-off's worst ten setup endpoints at slow against the flow's final
+reading of the same endpoints (``scripts/compare_slack.py``): the SRAM
+read endpoints agree to the picosecond and the event inputs read 41 ps
+harsher in the flow, so none differs by more than 50 ps. Hold at the fast
+corner reads +0.064 ns in the flow (``apb_wdata[25]``).
+
+The placement estimate and the global route
+-------------------------------------------
+
+The trial found the tree stage's placement estimate 0.9 ns kinder than the
+global route. On the 930 worst global-route paths of the grade's tree
+stage (``scripts/compare_estimates.tcl``), the data path takes 0.920 ns
+more at global route on the worst 20. Wire delay is 0.008 ns of it; the
+rest is cell delay from more load on every net (2.333 pF of wire against
+3.037 pF on those paths' 280 nets). Split by cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - wire capacitance
+     - delay, a path of the worst 20
+   * - wire RC a micron on the router's layers
+     - +0.025 pF
+     - 0.065 ns
+   * - route longer than the Steiner tree (beyond the next row)
+     - +0.166 pF
+     - 0.173 ns
+   * - wire from each pin to its gcell's centre (7.2 um gcells)
+     - +0.514 pF
+     - 0.664 ns
+
+Route length fits 1.014 times the Steiner length plus 3.54 um a pin. The
+tight groups are cones of short nets with 2 to 7 pins, so they pay that on
+every stage. The macro rows are not the cause (nets over an SRAM route at
+1.06 times their Steiner length), and the router's layer mix averages 1%
+above the flow's signal wire values. On the base's released database,
+extraction agrees with the placement estimate within 2% on nets under
+17 fF and adds no wire a pin, so the global route's estimate is the harsh
+one on short nets (and reads long nets 1.26 times kinder than extraction).
+A wire model scaled to match the global route (capacitance 1.268 and
+resistance 1.231 times) brought the tight groups within 0.04 to 0.26 ns of
+it, but read readout and the crossings 0.75 to 1.3 ns harsher than the
+global route, so it was not taken. The flow keeps its wire model, and the
+grade's layouts confirm it: the final database reads the same groups 0.8 to
+1.8 ns better than the global route did, and the flow's final figures agree
+with sign-off's.
+
+What this means for the flow: the route stage's repair at global route
+works against about 0.6 ns of load on short-net cones that the routed
+wires do not have. On the grade it resized 61 cells and added 57 buffers,
+taking -0.827 ns to a met reading with the 0.1 ns margin, which left the
+final database 0.29 ns clear. The -0.25 ns floor before detailed routing
+therefore stays as a safe gate.
+
+Failed attempts
+---------------
+
+* Moving the ingest clock gate up the tree with the event leaves (a
+  trial of the tree stage only): input hold without cells was +0.22 ns or
+  more, but the event registers were then clocked 0.66 ns before the mean at
+  the slow corner (0.14 ns at the fast corner), beyond the 0.5 ns that port
+  registers may stray, and input setup fell to +0.098 ns after placement.
+  Dropped.
+* The first routed layout moved ``u_ingest.event_valid_reg``, which is on
+  the ungated ``clk_core``, onto a leaf of the ingest clock gate, because
+  the event leaves grouped registers by place alone. Sign-off caught it
+  three ways::
+
+     FAIL  gatesim      14 of 24 items passed
+             fail final/test=workload: ... BENCH FAIL port ro_valid: dut 0, model 1 (clk_core cycle 14206, 127858.1 ns)
+     FAIL  equiv        5 of 6 items passed
+             fail registers: 1 of 5612 registers' next states differ from the synthesised netlist: u_ingest.event_valid_reg
+     FAIL  rtl          5 of 6 items passed
+
+  The step now groups registers by their own clock gate (or the clock port)
+  and moves a register only inside that gate's tree. The second layout
+  passed all three.
+
+SRAM clock lead
+---------------
+
+The route stage tunes the lead at global route, as for every revision. On
+the grade's first routed layout the lead check failed on the coordinate
+SRAMs::
+
+   INFO lead func slow: SRAM clock pins lead the registers by 0.564 to 0.830 ns, wanted 0.8 +- 0.2 ns
+   FAIL lead: func slow: u_lookup.u_table_a.u_macro/A_CLK leads by 0.565 ns
+
+Each group's lead moved by a different amount from the global route to the
+extraction (with sign-off's capacitance scaling): north-west 0.781 to
+0.622 ns, north-east 0.777 to 0.843, south-west 0.782 to 0.651, south-east
+0.792 to 0.804 and the tables 0.834 to 0.583. The register mean fell by
+0.19 ns, since the global route reads the tree's many short leaf nets with
+its pin stubs (above), and the long branch wires moved by -0.18 to +0.14 ns
+a group. No one target at global route would have put all five groups in
+the window, so the lead is now set on the extracted database. The closure
+stage reads each group's lead there and removes a delay cell of the
+group's branch (or adds one) until the group lies within 0.8 +- 0.1 ns::
+
+   CLOSURE lead north_west   loses clk_core_sram_north_west_delay18616 (sg13g2_buf_2, 0.099 ns)
+   CLOSURE lead south_west   loses clk_core_sram_south_west_delay18618 (sg13g2_buf_2, 0.106 ns)
+   CLOSURE lead tables       loses clk_core_sram_tables_delay20804 (sg13g2_buf_2, 0.106 ns)
+   CLOSURE lead tables       loses clk_core_sram_tables_delay20808 (sg13g2_buf_2, 0.110 ns)
+   CLOSURE routing: 3 nets routed again
+   ROUTE 9_closure: 0 nets over the antenna ratio, 0 router violations
+
+The leads are then 0.718 to 0.843 ns, and ``make check-clock-lead-fast``
+reads 0.702 to 0.830 ns at slow (it reads the nominal extraction). The
+stage took 6 minutes.
+
+Event input hold
+----------------
+
+Before the event leaves, input hold at the fast corner read -0.090 ns
+before any repair, and the trial's repair put two delay cells on 26 bits.
+With the leaves, 33 of the 35 registers moved (32 below the ingest gate,
+``event_valid`` on the ungated tree), and input hold before repair reads
++0.036 to +0.099 ns below the gate. The leaves reach the top of the gate's
+tree there (one buffer below the gate), so they cannot go earlier, and the
+repair still puts one delay cell on each of the 32 bits to reach its
+0.15 ns margin: 32 hold cells on the event inputs, against 58 in the trial.
+The event input group has +0.327 ns at sign-off. After the tree stage the
+grade carries 1,985 hold cells; by the register pin, SRAM pin or port each
+feeds, 1,295 are on scan inputs, 239 on APB registers, 136 in the banks,
+112 in the CORDIC, 61 on SRAM pins (none on a write data pin), 32 on the
+event inputs and 110 in other units. Input hold with no cell at
+all is not met; it would need the event registers on a clock gate of their
+own beside the event pins, ahead of the gate's tree.
+
+Sign-off
+--------
+
+``signoff run signoff/lmh-fast.toml --record --out build/signoff-fast-try4``
+on the closure database (46 minutes; DRC ended at 2,756 s)::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  bench        16 of 16 items passed, 24 s
+   PASS  placement    3 of 3 items passed, 44 s
+   PASS  crossings    8 of 8 items passed, 57 s
+   PASS  antenna      1 of 1 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 62 s
+   PASS  grid         7 of 7 items passed, 90 s
+   PASS  parasitics   3 of 3 items passed, 106 s
+   PASS  electrical   19 of 19 items passed, 106 s
+   PASS  slack        36 of 36 items passed, 108 s
+   PASS  corners      12 of 12 items passed, 112 s
+   PASS  coverage     3 of 3 items passed, 119 s
+   PASS  macros       11 of 11 items passed, 120 s
+   PASS  mutants      2 of 2 items passed, 144 s
+   PASS  constrained  19 of 19 items passed, 176 s
+   PASS  clocks       16 of 16 items passed, 176 s
+   PASS  exceptions   3 of 3 items passed, 177 s
+   PASS  sdc          23 of 23 items passed, 177 s
+   PASS  gatesim      24 of 24 items passed, 241 s
+   PASS  power        4 of 4 items passed, 320 s
+   PASS  routing      6 of 6 items passed, 462 s
+   PASS  rtl          7 of 7 items passed, 487 s
+   PASS  ir           2 of 2 items passed, 567 s
+   PASS  lvs          11 of 11 items passed, 708 s
+   PASS  drc          3 of 3 items passed, 2756 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check wrote the grade's 17 figures to ``runs/signoff.csv``
+(setup +0.327 ns at slow on ``ev_data[3]``, hold +0.057 ns at fast on
+``apb_wdata[25]``, 181.1 mW on the workload at 111 MHz, of which 89.5 mW
+in the SRAMs). The mutants check caught 29 of 30 and 20 of 20 with the
+grade's bench patch. Port skew is 0.328 ns at slow (``ev_ready``), clock
+slew 65 ps, static drop 0.084% (VSS) and 0.073% (VDD) at the base's feed
+points. Every own script of the grade passed on the same database (``make
+fast-checks``): the four-state run, scan shift through every chain, the
+lead (0.702 to 0.830 ns), the layout, the loop at 9.0 ns (+2.056 ns on the
+loop, +0.460 ns on every path it reads), the feed points, pin order and
+floorplan against the base's files, the spares and their reach, the hit
+copies and the proofs, and the lead check's case.
+
+A fresh clone of commit 256d3b6 with an empty build folder and HOME (``make
+fast THREADS=8``, 50 minutes) rebuilt the synthesized netlist and the
+closure stage's DEF file byte for byte (SHA-256 ``9643589216c9dc42``). The
+layout picture is ``runs/layout_fast.png``.
+
+What was not checked
+--------------------
+
+* No whole run has built the grade beside the released revisions, so the
+  byte-for-byte rebuild of release 1.2's DEF files with the grade's changes
+  in the tree is not yet shown by a run of ``make signoff``. The base's tree
+  and route stages, rerun with this commit's scripts on the ninth whole
+  run's stitched and tree-stage databases (8 threads), wrote the same DEF
+  files byte for byte (``6_cts``, SHA-256 ``ccc7b33fe3d342eb``; ``7_route``,
+  ``5a8a3d7ed4a07759``). The derivative's stages and the final, ECO and
+  views stages were not rerun.
+* ``make views`` has not written the grade's views, so the abstract check
+  (``make check-lef-fast``) has run only on the released revisions' views:
+  the base's and the ECO revision's LEF pass against the base's, the
+  derivative's fails on its size and 191 shapes, and a copy with one moved
+  pin fails on that pin.

@@ -18,15 +18,18 @@ written by `make layout-png` (`scripts/layout_png.py`);
 the compact derivative's from the same run. The metal-only revision has the
 derivative's cells and places, so its picture is the derivative's.
 
-The block comes in four revisions. The base keeps signed bins that
-saturate both ways. The ECO revision, made as an ECO on the base's final
+The block comes in four released revisions and a faster grade. The base
+keeps signed bins that saturate both ways. The ECO revision, made as an ECO on the base's final
 database, holds at zero any bin that a delayed event would take below zero
 and sets the sticky `STATUS[3]` (`floored`). The compact derivative carries
 the ECO revision's function, laid out anew by the whole flow in a second
 chip's slot of at most 2,900 x 1,500 um, with 1,254 spare cells in 57
 clusters (`runs/compact.rst`). The metal-only revision adds the sticky
 `STATUS[4]` (`saturated`) to the derivative from 82 of those spares by
-metal and vias alone (`runs/compact_eco.rst`).
+metal and vias alone (`runs/compact_eco.rst`). The faster grade
+(`lmh-fast`) runs `clk_core` at 9.0 ns (111 MHz) in the base's outline,
+pins and grid with the ECO revision's function, cycle for cycle at every
+port (`runs/fast.rst`).
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the chip-level notes in `doc/integration.rst`, and the
@@ -53,23 +56,23 @@ byte for byte, and left `runs/signoff.csv` unchanged. The figures below
 are from the eighth run and are the ones in `runs/signoff.csv`. There is one level, so flat timing is the level's own
 timing.
 
-| target | specification | base | ECO revision | compact derivative | metal-only revision |
-|---|---|---|---|---|---|
-| throughput | one event a cycle | 100 accepted events per 100 cycles | same | same | same |
-| bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (with `test=floor`); 100%; 29 of 30 and 20 of 20 | as the ECO revision | pass (the flag's tests in `test=floor`); 100%; 29 of 30 and 20 of 20; 6 of 6 planted faults of the flag fail the bench |
-| gate-level bench | pass | pass | pass | pass | pass |
-| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 66,457 placed with 1,254 spares | none added, removed, moved or resized; 82 spares used; 57,399 synthesized in the reference |
-| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.180 ns func, +1.705 ns shift | +0.180 ns func, +1.675 ns shift |
-| hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.081, +0.184, +0.277 ns | +0.083, +0.184, +0.278 ns |
-| bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +2.152 ns and +1.493 ns (`make check-loop-compact`) | met, +2.140 ns and +1.493 ns (`make check-loop-compact-eco`) |
-| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.559 ns, port skew 0.332 ns, clock slew 92 ps | pass: skew 0.563 ns, port skew 0.332 ns, clock slew 92 ps; tree unchanged ([frozen]) |
-| SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.665 to 0.788 ns | 0.666 to 0.788 ns |
-| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um, 76.26%; release 1.1's pins, pin order and feed points | met; base layers, ports, pins, pin order and outline unchanged ([frozen]) |
-| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.140% (VSS), 0.064% (VDD) at its own feed points | 0.140%, 0.064% |
-| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) |
-| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 154,731 instances) | clean (0 markers of 862 rules; LVS 154,731 instances; no cell added for antennas) |
-| electrical | slew, capacitance, fanout | pass | pass | pass | pass |
-| equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL | pass against the patched RTL | pass against the resynthesised patched RTL |
+| target | specification | base | ECO revision | compact derivative | metal-only revision | faster grade |
+|---|---|---|---|---|---|---|
+| throughput | one event a cycle | 100 accepted events per 100 cycles | same | same | same | 100 accepted events per 100 cycles at 9.0 ns |
+| bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (with `test=floor`); 100%; 29 of 30 and 20 of 20 | as the ECO revision | pass (the flag's tests in `test=floor`); 100%; 29 of 30 and 20 of 20; 6 of 6 planted faults of the flag fail the bench | pass (with `test=floor` and its forwarded-bytes test); 100%; 29 of 30 and 20 of 20 |
+| gate-level bench | pass | pass | pass | pass | pass | pass |
+| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 66,457 placed with 1,254 spares | none added, removed, moved or resized; 82 spares used; 57,399 synthesized in the reference | 56,973 synthesized (53,254 without buffers and ties; ceiling 64,000), 67,381 placed with 2,156 spares |
+| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.180 ns func, +1.705 ns shift | +0.180 ns func, +1.675 ns shift | +0.327 ns func at 9.0 ns, +0.870 ns shift |
+| hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.081, +0.184, +0.277 ns | +0.083, +0.184, +0.278 ns | +0.057 ns (fast), +0.184 ns (typ), +0.334 ns (slow) |
+| bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +2.152 ns and +1.493 ns (`make check-loop-compact`) | met, +2.140 ns and +1.493 ns (`make check-loop-compact-eco`) | met at 9.0 ns, +2.056 ns on the loop at slow, +0.460 ns on every path the check reads (`make check-loop-fast`) |
+| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.559 ns, port skew 0.332 ns, clock slew 92 ps | pass: skew 0.563 ns, port skew 0.332 ns, clock slew 92 ps; tree unchanged ([frozen]) | pass: skew 0.721 ns, port skew 0.328 ns, clock slew 65 ps |
+| SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.665 to 0.788 ns | 0.666 to 0.788 ns | 0.702 to 0.830 ns at slow (`make check-clock-lead-fast`, the lead that the specification states for the grade) |
+| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um, 76.26%; release 1.1's pins, pin order and feed points | met; base layers, ports, pins, pin order and outline unchanged ([frozen]) | met, 54.51%; the base's die, pins, pin order and feed points |
+| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.140% (VSS), 0.064% (VDD) at its own feed points | 0.140%, 0.064% | 0.084% (VSS), 0.073% (VDD) at the chip's feed points |
+| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 181.1 mW on the workload at 111 MHz (89.5 mW in the SRAMs) |
+| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 154,731 instances) | clean (0 markers of 862 rules; LVS 154,731 instances; no cell added for antennas) | clean (0 markers of 862 rules; LVS 269,666 instances) |
+| electrical | slew, capacitance, fanout | pass | pass | pass | pass | pass |
+| equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL | pass against the patched RTL | pass against the resynthesised patched RTL | pass against the grade's patched RTL |
 
 **Freeze.** The netlist and layout freeze of release 1.0 is the sixth
 whole run at commit 77b5782. The ECO revision starts from that run's final
@@ -98,20 +101,25 @@ lmh-base: 30 passed`, `lmh-eco: 31 passed`, `lmh-compact: 30 passed`,
 `runs/signoff.csv`), and `make views` wrote all four revisions' views. The
 release note is `RELEASE.md`.
 
-**Faster grade, in trial.** The grade `lmh-fast` (`signoff/lmh-fast.toml`)
-runs `clk_core` at 9.0 ns in the base's outline, pins and grid, with the
-floor revision's function. It has its own SDC pair and common sign-off
-configuration, selected for synthesis, the flow, the views and the checks
-by `LMH_GRADE=fast`; the default is the 10 ns grade, and the base's and
-the derivative's synthesized netlists and placed DEF files are unchanged by
-the selector. The bench now aligns its clocks on their common period at any
-period and passes every run at 9.0 ns (`runs/bench_clocks.rst`). The
-grade's layout has been taken through the clock tree stage only. None of
-its figures is signed off. The trial's figures are from commit b1c4cbb
-(`runs/fast_trial.rst`): at global route, before the route stage's repair,
-the worst setup slack is -0.840 ns (the bank's write pins), with the floor
-flag, weights, bank loop, transform products, event input and bin map also
-short, and each group's cause and planned fix are in the record.
+**Faster grade.** The grade `lmh-fast` (`signoff/lmh-fast.toml`) runs
+`clk_core` at 9.0 ns in the base's outline, pins and grid, with the floor
+revision's function. It has its own SDC pair and common sign-off
+configuration, selected by `LMH_GRADE=fast`, and its own RTL patch on top
+of the floor patch (`eco/fast/`): each bank's forward hit registers copied
+a byte, and the floor flag a register a bank, both proved cycle-identical
+to the floor revision's units (`make check-proofs-fast`). Its layout ends
+in a closure stage that sets the SRAM clock lead on the extracted database
+(`9_closure`). In the working build of commit 256d3b6 (`make fast
+THREADS=8`), `signoff run signoff/lmh-fast.toml --record` gave
+
+    SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own script of the grade passed (`make fast-checks`). A fresh
+clone of that commit (`make fast THREADS=8`, empty build folder and HOME, 50 minutes) rebuilt
+the grade's synthesized netlist and closure DEF file byte for byte. No
+whole run has built the grade beside the released revisions yet, so
+release 1.3 is not made; the figures in the table's last column are from
+that sign-off run (`runs/fast.rst`).
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI
@@ -126,14 +134,19 @@ points, event pin table, spare cells, own checks and views; the flow's
 timing read as sign-off reads it on the derivative; the metal-only
 revision's patches, stage, configuration, own checks and views; `make
 signoff` for all four revisions from a clean checkout; the hand-off views
-(`make views`) and the event-pin tables.
+(`make views`) and the event-pin tables; the faster grade's RTL patch,
+cycle-identity proofs, bench patch, flow with its closure stage, sign-off
+configuration and own checks, signed off in its working build.
 
-Open: nothing of the specification's targets for the four released
-revisions. No item is pending, and there is no `signoff/pending`. The
-faster grade is in trial: its restructuring, layout and sign-off at 9.0 ns
-are the next work, and the whole run that builds it must rebuild release
-1.2's four final DEF files byte for byte beside it, as the ninth run did
-without it.
+Open: nothing of the specification's targets. No item is pending, and
+there is no `signoff/pending`. The whole run of all five revisions (`make
+signoff`, which now builds and signs off the grade after the derivative
+pair) has not been run; it must give SIGNOFF PASS for all five and rebuild
+release 1.2's four final DEF files and netlists byte for byte. The grade's
+hand-off views (`make views`, which now ends with the abstract check
+`make check-lef-fast`) and release 1.3 follow that run. The grade's event
+input registers still carry one hold cell each (32 in all, against 58 in
+the trial), below.
 
 Known weaknesses:
 
@@ -202,12 +215,31 @@ Known weaknesses:
   are therefore signed off after the base and the ECO revision, which
   lengthens the whole run.
 * Synthesis maps without a delay target: `flow/abc.script` uses `map -B
-  0.9` with no `{D}`, so the period given to synthesis changes nothing, and
-  the faster grade's netlist at 9.0 ns is byte for byte the derivative's at
-  10 ns. The 10 ns revisions meet timing through the flow's repair; the
-  grade's trial found the bank's add mapped as a ripple of about 20 NAND
-  stages (`runs/fast_trial.rst`). The released revisions keep the script,
-  since changing it would change their netlists.
+  0.9` with no `{D}`, so the period given to synthesis changes nothing. The
+  grade meets 9.0 ns with it through its own RTL patch and the flow's
+  repair; its add is about 20 stages of small NAND cells, and every bank's
+  loop is 41 cells at +4.119 ns on the netlist with no wires. The released
+  revisions keep the script, since changing it would change their netlists.
+* The grade's 35 event input registers are on leaves of their own at the
+  top of the ingest clock gate's tree, which brings input hold before repair
+  from -0.090 ns to +0.036 ns or more at fast. The hold repair still puts
+  one delay cell on each of 32 of them to reach its 0.15 ns margin (58 cells
+  in the trial); input hold with no cell at all would need the event
+  registers on a clock gate of their own beside the event pins. The event
+  input has +0.327 ns of setup at sign-off.
+* The global route reads each short net with a stub from every pin to its
+  gcell's centre (about 3.5 um a pin), so the route stage's repair works
+  against about 0.6 ns a path of load on cones of short nets that the
+  routed wires do not have (`runs/fast.rst`). On the grade it resized 61
+  cells and added 57 buffers that the extraction would not have asked for.
+* The route stage tunes the SRAM clock lead at global route, where the
+  groups read 0.07 ns higher to 0.25 ns lower than after routing. The
+  grade's closure stage sets the lead on the extraction; the released
+  revisions keep the global-route tuning, whose leads are in the table.
+* The cycle-identity proofs compare the grade's two changed units with the
+  floor revision's; the rest of the grade's RTL is the floor revision's
+  patched copy, and sign-off's rtl check compares the grade's netlist with
+  its own patched RTL.
 * `tests/scan/sram_macros.sv` repeats its port logic for the two SRAM
   models.
 * Sign-off's DRC notes that density was not checked. The block has filler
@@ -232,8 +264,10 @@ the base, the ECO revision, the metal-only revision and the faster grade
 logic, the check that a patch that does not apply stops the ECO sources,
 the four-state run and its failing case, the flow through placement with
 the floorplan check and its failing case, `signoff run --early` on the
-placed database, and the faster grade's flow through placement with its
-floorplan check and `signoff run --early`.
+placed database, the faster grade's flow through placement with its
+floorplan check and `signoff run --early`, the grade's hit copy check with
+its failing case, and the grade's cycle-identity proofs with their planted
+differences.
 
 | target | what it does |
 |---|---|
@@ -247,13 +281,16 @@ floorplan check and `signoff run --early`.
 | `make compact-eco-source`, `compact-eco-synth`, `compact-eco` | the metal-only revision: the saturated flag's patched sources in `build/lmh-compact-eco/src/` (on top of the ECO revision's), their synthesis (the equivalence reference), and the metal-only stage on the derivative's final database (`build/lmh-compact-eco/9_eco.odb` with its DEF, netlist, SPEF, GDS and the list of spares used) |
 | `make compact-eco-checks` | the own scripts on the metal-only revision (`four-state-compact-eco`, `scan-shift-compact-eco` with its chains compared flop for flop with the derivative's, `check-clock-lead-compact-eco`, `check-layout-compact-eco`, `check-loop-compact-eco`, `check-feed-points-compact-eco`, `check-pin-order-compact-eco`, `check-spares-compact-eco`, `check-spare-reach-compact-eco`) |
 | `make compact-feed-points`, `compact-pin-order`, `compact-layout-png` | write the derivative's own `signoff/lmh-compact.feed.toml`, `doc/event_pins_compact.rst` and `runs/layout_compact.png` |
-| `make views` | after `make signoff`: for each revision (base, ECO, compact, compact-eco), GDS, abstract LEF, a Liberty model and a SPEF for each corner, the netlist and an SDC for each mode, in `build/views/` |
-| `make fast-STAGE` (STAGE one of the flow stages), `fast-trial` | the faster grade: the whole flow on the ECO revision's patched sources with `LMH_GRADE=fast` and `flow/layout_fast.tcl`, checkpoints in `build/lmh-fast/`; `fast-trial` runs it through the tree stage and writes the trial's reports by path group in `build/lmh-fast/trial/` |
+| `make views` | after `make signoff`: for each revision (base, ECO, compact, compact-eco, fast), GDS, abstract LEF, a Liberty model and a SPEF for each corner, the netlist and an SDC for each mode, in `build/views/`; then `check-lef-fast` (the grade's abstract against the base's: size, pins, their layers and shapes, obstruction layers) and its case with a moved pin, which must fail |
+| `make fast`, `fast-STAGE` (STAGE one of the flow stages), `fast-closure`, `fast-trial` | the faster grade: its patched sources in `build/lmh-fast/src/` (the floor patch, then `eco/fast/`), the whole flow with `LMH_GRADE=fast`, `flow/layout_fast.tcl` and the grade's own tree and route steps (`flow/fast_steps.tcl`), then the closure stage on the extracted database (`9_closure`, with its DEF, netlist, SPEF and GDS), checkpoints in `build/lmh-fast/`; `fast-trial` runs it through the tree stage and writes the trial's reports by path group in `build/lmh-fast/trial/` |
+| `make fast-checks` | the own scripts on the grade's closure database (`four-state-fast`, `scan-shift-fast`, `check-clock-lead-fast` with the lead that the specification states, `check-layout-fast`, `check-loop-fast` at 9.0 ns, `check-feed-points-fast`, `check-pin-order-fast`, `check-floorplan-fast`, `check-spares-fast`, `check-spare-reach-fast`, `check-hit-copies-fast`, `check-proofs-fast`, and `check-clock-lead-fast-case`, whose changed lead must fail) |
+| `make check-proofs-fast` | the cycle-identity proofs of the grade's bank and control unit against the floor revision's (`abc pdr`), and two planted differences that must fail with a counterexample |
+| `make check-hit-copies-fast`, `check-hit-copies-fast-case`, `report-loop-fast` | the hit register copies in every bank of the grade's netlist, the same check on a synthesis without the keep (must fail), and the loop's depth and timing on the netlist with no wires |
 | `make check-floorplan-fast`, `check-feed-points-fast`, `check-pin-order-fast`, `check-early-fast` | the grade's floorplan, feed points and event pins against the base's files, and `signoff run --early` on its placed database |
 | `make check-function`, `check-function-eco`, `check-function-compact-eco`, `check-function-fast` | the function checks of `signoff` on each function (the metal-only revision's with the faults check; the grade's at 9.0 ns) |
 | `make ci` | the CI checks |
 | `make model` | the Murphi models of the bank pipeline and the APB handshake |
-| `make signoff` | every stage to GDS for the base, the ECO revision, the compact derivative and its metal-only revision (the derivative's flow and metal-only stage beside the other two), the whole sign-off run on each, two at a time (the base and the ECO revision, then the derivative and the metal-only revision), and the own scripts on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS for the base, the ECO revision, the compact derivative and its metal-only revision, and the faster grade (the derivative's and the grade's flows beside the other two), the whole sign-off run on each, at most two at a time (the base and the ECO revision, then the derivative and the metal-only revision, then the grade), and the own scripts on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 A stage reruns when the content of its inputs changes. `THREADS` (default
 8) pins the thread count of every tool run. `LMH_GRADE` (default `base`,
