@@ -54,7 +54,7 @@ check-early: build/lmh/5_place.odb
 # of them run, and the target fails if any of them fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 ECO_CONFIG := signoff/lmh-eco.toml
-OWN_CHECKS := four-state scan-shift check-clock-lead check-layout check-loop check-feed-points check-pin-order
+OWN_CHECKS := four-state scan-shift check-clock-lead check-layout check-loop check-feed-points check-pin-order check-pin-places
 
 signoff: eco-source compact-eco-source fast-source
 	@mkdir -p build

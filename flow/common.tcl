@@ -95,6 +95,26 @@ proc load_checkpoint {name {tree_built 0}} {
   set_routing_layers -signal $::routing_layers
 }
 
+# Pins go where the pin placer puts them within their edge ranges, or, for a layout that names a pin file
+# (pin_places_file, written by scripts/pin_places.tcl), exactly where that file puts them.
+proc place_io_pins {} {
+  if {![info exists ::pin_places_file]} {
+    place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+    return
+  }
+  set file [open $::pin_places_file]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name layer x_min y_min x_max y_max
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+      -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+    incr count
+  }
+  close $file
+  puts "PINS $count pins placed from $::pin_places_file"
+}
+
 proc save_checkpoint {name} {
   write_db $::build_dir/$name.tmp
   file rename -force $::build_dir/$name.tmp $::build_dir/$name

@@ -214,7 +214,7 @@ set_io_pin_constraint -pin_names $readout_pins \
 set_io_pin_constraint -pin_names $north_pins \
   -region top:[expr {[apply $to_um $corridor_west] + 1}]-[expr {[apply $to_um $corridor_east] - 1}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+place_io_pins
 
 # REPORT
 report_design_area

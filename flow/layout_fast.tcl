@@ -17,3 +17,8 @@ set spare_loop_banks {0 1 2 3 4 5 6 7}
 # The grade splits the floor flag into a register a bank, so the spare flops take their clock from another
 # ungated clk_core register.
 set spare_flop_reference u_control.clear_chosen_reg
+
+# PINS
+# The grade's abstract takes the base's place, so every pin keeps the base's layer and shape (release 1.0's routed
+# database, make pin-places).
+set pin_places_file [file join [file dirname [info script]] lmh_pin_places.tsv]

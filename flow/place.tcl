@@ -87,7 +87,7 @@ global_connect
 
 # PINS
 # Each pin stays inside the edge range set at the floorplan.
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+place_io_pins
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -9,8 +9,10 @@ FAST_DIR ?= eco/fast
 FAST_SOURCE_DIR ?= $(LMH_FAST_BUILD)/src
 FAST_SOURCE_STAMP = $(dir $(FAST_SOURCE_DIR))stamps/fast_source.sha256
 LMH_FAST_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(FAST_SOURCE_DIR)/design.json"))["files"]))')
+LMH_FAST_PINS := flow/lmh_pin_places.tsv
 LMH_FAST_MAKE = $(MAKE) --no-print-directory LMH_BUILD=$(LMH_FAST_BUILD) LMH_GRADE=fast \
-  LMH_LAYOUT_SETTINGS=$(LMH_FAST_SETTINGS) LMH_LAYOUT_STEPS=$(LMH_FAST_STEPS) LMH_RTL="$(LMH_FAST_RTL)"
+  LMH_LAYOUT_SETTINGS=$(LMH_FAST_SETTINGS) LMH_LAYOUT_STEPS=$(LMH_FAST_STEPS) LMH_LAYOUT_FILES=$(LMH_FAST_PINS) \
+  LMH_RTL="$(LMH_FAST_RTL)"
 
 # PATCHED COPY
 # The grade's sources are the floor revision's patched copy with the grade's own patches on top (the hit
@@ -46,7 +48,7 @@ $(addprefix fast-,$(FAST_STAGES)): fast-source
 LMH_FAST_CLOSURE := $(LMH_FAST_BUILD)/9_closure.odb
 FAST_CLOSURE_INPUTS := flow/fast_closure.tcl flow/clock_lead.tcl flow/stream_gds.py flow/settings.tcl \
   flow/layout_settings.tcl flow/layout_shared.tcl flow/common.tcl flow/lmh_fast_func.sdc flow/lmh_fast_shift.sdc \
-  $(LMH_FAST_SETTINGS) $(LMH_FAST_STEPS)
+  $(LMH_FAST_SETTINGS) $(LMH_FAST_STEPS) $(LMH_FAST_PINS)
 $(eval $(call lmh_stamp,closure,$(LMH_FAST_BUILD)/8_final.odb $(LMH_FAST_BUILD)/8_final.spef $(FAST_CLOSURE_INPUTS),$(LMH_FAST_BUILD)))
 
 fast-closure: fast-final

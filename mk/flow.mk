@@ -17,7 +17,10 @@ LMH_SDC_PREFIX := flow/lmh_$(if $(filter base,$(LMH_GRADE)),,$(LMH_GRADE)_)
 LMH_SDC := $(LMH_SDC_PREFIX)func.sdc $(LMH_SDC_PREFIX)shift.sdc
 LMH_OPENROAD = LMH_BUILD=$(LMH_BUILD) LMH_LAYOUT_SETTINGS=$(LMH_LAYOUT_SETTINGS) LMH_CHECK_SETTINGS=$(LMH_CHECK_SETTINGS) \
   LMH_LAYOUT_STEPS=$(LMH_LAYOUT_STEPS) LMH_GRADE=$(LMH_GRADE) THREADS=$(THREADS) openroad -no_splash -exit -threads $(THREADS)
-LMH_COMMON := flow/settings.tcl flow/layout_settings.tcl flow/layout_shared.tcl flow/common.tcl $(LMH_SDC) $(LMH_LAYOUT_SETTINGS)
+# A layout's settings may read files of their own (LMH_LAYOUT_FILES), which the stamps count too.
+LMH_LAYOUT_FILES ?=
+LMH_COMMON := flow/settings.tcl flow/layout_settings.tcl flow/layout_shared.tcl flow/common.tcl $(LMH_SDC) $(LMH_LAYOUT_SETTINGS) \
+  $(LMH_LAYOUT_FILES)
 
 # A constraint that names nothing shows only as an STA warning, so every stage log is searched for one.
 define lmh_log_check
@@ -104,7 +107,8 @@ route: $(LMH_BUILD)/7_route.odb
 final: $(LMH_BUILD)/8_final.odb
 
 # CHECKS
-.PHONY: check-floorplan check-floorplan-case layout-png ci-flow feed-points check-feed-points check-feed-points-case
+.PHONY: check-floorplan check-floorplan-case layout-png ci-flow feed-points check-feed-points check-feed-points-case \
+  pin-places check-pin-places
 check-floorplan: $(LMH_BUILD)/5_place.odb
 	CHECK_DB=$(LMH_BUILD)/5_place.odb $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
@@ -210,3 +214,17 @@ check-feed-points-case: $(LMH_BUILD)/4_pdn.odb
 	else echo "CASE check-feed-points: the moved point fails the comparison, as it must"; fi
 
 ci-flow: place check-floorplan check-floorplan-case
+
+# PIN PLACES
+# A layout that keeps the base's pins reads their places from flow/lmh_pin_places.tsv. pin-places writes it from
+# the base's routed database, and check-pin-places fails when the database's pins differ from it.
+pin-places: $(LMH_BUILD)/8_final.odb
+	PIN_PLACES_DB=$(LMH_BUILD)/8_final.odb PIN_PLACES_OUT=flow/lmh_pin_places.tsv \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/pin_places.log scripts/pin_places.tcl
+
+check-pin-places: $(LMH_BUILD)/8_final.odb
+	PIN_PLACES_DB=$(LMH_BUILD)/8_final.odb PIN_PLACES_OUT=$(LMH_BUILD)/lmh_pin_places.tsv \
+	  $(LMH_OPENROAD) -log $(LMH_BUILD)/logs/check_pin_places.log scripts/pin_places.tcl
+	cmp $(LMH_BUILD)/lmh_pin_places.tsv flow/lmh_pin_places.tsv || \
+	  { echo "flow/lmh_pin_places.tsv is not the pins of $(LMH_BUILD)/8_final.odb: run make pin-places"; exit 1; }
+	@echo "check-pin-places: $(LMH_BUILD)/8_final.odb has the pins of flow/lmh_pin_places.tsv"

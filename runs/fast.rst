@@ -355,6 +355,46 @@ fast THREADS=8``, 50 minutes) rebuilt the synthesized netlist and the
 closure stage's DEF file byte for byte (SHA-256 ``9643589216c9dc42``). The
 layout picture is ``runs/layout_fast.png``.
 
+Pins
+----
+
+The grade's views were written once from the signed-off database, into a
+scratch folder (``make views-fast LMH_VIEWS=build/views-try
+LMH_VIEWS_FAST_PARASITICS=build/signoff-fast-try4/parasitics``, 2 minutes),
+and its abstract was compared with release 1.2's base abstract (``make
+check-lef-fast``). Size, pin names, directions and uses, and obstruction
+layers matched, but 88 pins did not::
+
+   PASS size: CLASS BLOCK, FOREIGN lmh_top 0 0, SIZE 3021.6 BY 2014.4
+   PASS pins: 191 pins with the same direction and use
+   FAIL shapes: 88 differences, apb_addr[11] Metal2: 1 missing (RECT 1533.02 2013.68 1533.22 2014.4), 1 extra (RECT 1528.22 2013.68 1528.42 2014.4); ...
+   PASS obstruction layers: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+The event pins keep their order and places (``make check-pin-order-fast``
+passed), but the pins on the north edge and the readout pins on the east
+edge are placed by the pin placer within their edge ranges, from the
+grade's own placement, so 53 APB pins and 35 readout pins moved. That
+layout does not drop into the base's place, so the grade
+signed off above is not the one to hand off.
+
+The grade now places every signal pin exactly where release 1.0's routed
+database has it. ``flow/lmh_pin_places.tsv`` holds the 189 signal pins'
+layers and boxes, written by ``scripts/pin_places.tcl`` (``make
+pin-places``) from the ninth whole run's base database, whose DEF file is
+release 1.0's. The grade's layout settings name it, and the floorplan and
+placement stages place the pins from it in place of the pin placer. ``make
+check-pin-places`` writes the file again from the base's database and fails
+when the two differ (one of the base's own scripts; a copy with one moved
+pin fails the comparison). The grade's placed database, rebuilt with the
+file (``make fast-place``), has all 189 pins on the file's places, and the
+base's floorplan stage rerun with the change wrote the ninth run's DEF file
+byte for byte (SHA-256 ``b7bae129b06a83f3``). With the APB pins where the
+base has them, the placed grade reads -0.431 ns on a crossing path
+(``u_regs.coeff[11]``, 9.0 ns bound) and -0.216 ns on the weights with
+ideal clocks, where the earlier placement read no miss; the tree and route
+stages repaired misses of twice that before. The grade has not been routed
+or signed off with the base's pins yet; the next whole run does that.
+
 What was not checked
 --------------------
 

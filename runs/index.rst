@@ -301,6 +301,15 @@ Runs
      - 0 (DRC and LVS pass); SIGNOFF PASS lmh-fast, 29 passed;
        leads 0.702 to 0.830 ns
      - 54.51%, 67,381 cells with 2,156 spares
+   * - faster grade, pins on the base's places
+     - working tree after a2f16cf
+     - placement
+     - -0.431 (ideal clocks)
+     - -3.4
+     -
+     -
+     -
+     - 52%; all 189 signal pins on release 1.0's places
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),

@@ -67,7 +67,7 @@ timing.
 | bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +2.152 ns and +1.493 ns (`make check-loop-compact`) | met, +2.140 ns and +1.493 ns (`make check-loop-compact-eco`) | met at 9.0 ns, +2.056 ns on the loop at slow, +0.460 ns on every path the check reads (`make check-loop-fast`) |
 | clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.559 ns, port skew 0.332 ns, clock slew 92 ps | pass: skew 0.563 ns, port skew 0.332 ns, clock slew 92 ps; tree unchanged ([frozen]) | pass: skew 0.721 ns, port skew 0.328 ns, clock slew 65 ps |
 | SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.665 to 0.788 ns | 0.666 to 0.788 ns | 0.702 to 0.830 ns at slow (`make check-clock-lead-fast`, the lead that the specification states for the grade) |
-| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um, 76.26%; release 1.1's pins, pin order and feed points | met; base layers, ports, pins, pin order and outline unchanged ([frozen]) | met, 54.51%; the base's die, pins, pin order and feed points |
+| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um, 76.26%; release 1.1's pins, pin order and feed points | met; base layers, ports, pins, pin order and outline unchanged ([frozen]) | met, 54.51%; the base's die, event pin order and feed points, but 88 APB and readout pins off the base's places (placed from the base's since, not yet routed) |
 | static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.140% (VSS), 0.064% (VDD) at its own feed points | 0.140%, 0.064% | 0.084% (VSS), 0.073% (VDD) at the chip's feed points |
 | power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 181.1 mW on the workload at 111 MHz (89.5 mW in the SRAMs) |
 | DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 154,731 instances) | clean (0 markers of 862 rules; LVS 154,731 instances; no cell added for antennas) | clean (0 markers of 862 rules; LVS 269,666 instances) |
@@ -115,11 +115,17 @@ THREADS=8`), `signoff run signoff/lmh-fast.toml --record` gave
     SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 and every own script of the grade passed (`make fast-checks`). A fresh
-clone of that commit (`make fast THREADS=8`, empty build folder and HOME, 50 minutes) rebuilt
-the grade's synthesized netlist and closure DEF file byte for byte. No
-whole run has built the grade beside the released revisions yet, so
-release 1.3 is not made; the figures in the table's last column are from
-that sign-off run (`runs/fast.rst`).
+clone of that commit (`make fast THREADS=8`, empty build folder and HOME,
+50 minutes) rebuilt the grade's synthesized netlist and closure DEF file
+byte for byte. The figures in the table's last column are from that
+sign-off run (`runs/fast.rst`). That layout is not the one to hand off:
+its abstract, written once to a scratch folder, has 53 APB pins and 35
+readout pins at other places than the base's, since the pin placer placed
+them from the grade's own placement. The grade now places every signal pin
+from the base's places (`flow/lmh_pin_places.tsv`, `make pin-places`), and
+its placed database has all 189 on them, but it has not been routed or
+signed off with them. No whole run has built the grade yet, so release 1.3
+is not made.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI
@@ -139,7 +145,8 @@ cycle-identity proofs, bench patch, flow with its closure stage, sign-off
 configuration and own checks, signed off in its working build.
 
 Open: nothing of the specification's targets. No item is pending, and
-there is no `signoff/pending`. The whole run of all five revisions (`make
+there is no `signoff/pending`. The faster grade must be laid out and signed
+off again with the base's pin places. The whole run of all five revisions (`make
 signoff`, which now builds and signs off the grade after the derivative
 pair) has not been run; it must give SIGNOFF PASS for all five and rebuild
 release 1.2's four final DEF files and netlists byte for byte. The grade's
@@ -274,7 +281,7 @@ differences.
 | `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `route`, `final` | one flow stage each, with a checkpoint in `build/lmh/` |
 | `make check-clock-lead`, `check-layout`, `check-loop`, `four-state`, `scan-shift`, `check-feed-points`, `check-pin-order` (each with a `-case` target that must fail; `scan-shift-sram-case` too) | the own scripts on the base |
 | `make eco-checks` | the own scripts on the ECO revision (`four-state-eco`, `scan-shift-eco`, `check-clock-lead-eco`, `check-layout-eco`, `check-loop-eco`, `check-feed-points-eco`, `check-pin-order-eco`) |
-| `make feed-points`, `pin-order` | write `signoff/lmh.feed.toml` (the chip's feed points on the block's straps) and `doc/event_pins.rst` (the event pins) from the base database |
+| `make feed-points`, `pin-order`, `pin-places` | write `signoff/lmh.feed.toml` (the chip's feed points on the block's straps), `doc/event_pins.rst` (the event pins) and `flow/lmh_pin_places.tsv` (every signal pin's layer and box, which the faster grade keeps) from the base database; `make check-pin-places` fails when the base's pins differ from the file |
 | `make eco-source`, `eco-synth`, `eco` | the ECO revision: the patched sources in `build/lmh-eco/src/`, their synthesis, and the layout stage on the base's final database (`build/lmh-eco/9_eco.odb` with its DEF, netlist, SPEF and GDS) |
 | `make compact`, `compact-STAGE` (STAGE one of the flow stages) | the compact derivative: the whole flow on the ECO revision's patched sources with `flow/layout_compact.tcl`, checkpoints in `build/lmh-compact/` |
 | `make compact-checks` | the own scripts on the compact derivative (`four-state-compact`, `scan-shift-compact`, `check-clock-lead-compact`, `check-layout-compact`, `check-loop-compact`, `check-feed-points-compact`, `check-pin-order-compact`, `check-floorplan-compact`, `check-spares-compact`, `check-spare-reach-compact`); `make compact-cases` runs its floorplan and layout checks on a die over the slot, the spare check on a resized and a moved spare and the reach check without one cluster, all of which must fail |
