@@ -106,11 +106,14 @@ proc layout_tree {} {
     puts "EVENT LEAVES [llength $located] registers below $source in $count groups"
   }
 
+  # A group stays on its own leaves unless a new leaf higher in its tree clears more hold.
   set group -1
   foreach members $groups {
     incr group
     set insts [lmap member $members { lindex $member 0 }]
-    set candidates [lrange [clock_nets_above [lindex $insts 0]] 1 end]
+    set before [worst_hold_slack $insts]
+    set originals [lmap inst $insts { [$inst findITerm CLK] getNet }]
+    set candidates [clock_nets_above [lindex $insts 0]]
     set name clk_core_event_leaf_$group
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::event_leaf_master] $name]
     set leaf_net [odb::dbNet_create $block ${name}_net]
@@ -130,6 +133,8 @@ proc layout_tree {} {
     $leaf setPlacementStatus PLACED
 
     set input [$leaf findITerm A]
+    set best_net NULL
+    set best_slack $before
     foreach source $candidates {
       if {[clock_load_count $source] >= 8} continue
       if {[$input getNet] ne "NULL"} {
@@ -141,7 +146,29 @@ proc layout_tree {} {
       set slack [worst_hold_slack $insts]
       puts [format "EVENT LEAVES %s on %s: %d registers, worst input hold %.3f ns" $name [$source getName] \
         [llength $insts] $slack]
+      if {$slack > $best_slack} {
+        set best_net $source
+        set best_slack $slack
+      }
       if {$slack >= $target} break
+    }
+    if {$best_net eq "NULL"} {
+      foreach inst $insts net $originals {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $net
+      }
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+      detailed_placement -max_displacement {500 500}
+      estimate_parasitics -placement
+      puts [format "EVENT LEAVES %s: no net above improves on %.3f ns, the registers stay" $name $before]
+      continue
+    }
+    if {[$input getNet] ne $best_net} {
+      $input disconnect
+      $input connect $best_net
+      detailed_placement -max_displacement {500 500}
+      estimate_parasitics -placement
     }
   }
 }
