@@ -702,9 +702,11 @@ after 294.9 us, and with events spread evenly over the 8192 bins the bins
 saturate after 8192 x 32768 / 1.111 x 10^8 = 2.42 s. Frames of preview are
 kept shorter than that.
 
-The grade's setup slack at the slow corner, measured on its signed-off
-database with its extraction (the flow's reading, which lies within
-0.05 ns of sign-off on the ten worst paths):
+The grade's setup slack at the slow corner, measured on its first
+signed-off database (commit 256d3b6) with its extraction (the flow's
+reading, which lay within 0.05 ns of sign-off on the ten worst paths). With
+the base's pin places the event input has +0.203 ns at sign-off and the
+transform products +0.449 ns in the flow:
 
 .. list-table::
    :header-rows: 1

@@ -295,6 +295,18 @@ event inputs and 110 in other units. Input hold with no cell at
 all is not met; it would need the event registers on a clock gate of their
 own beside the event pins, ahead of the gate's tree.
 
+With the base's pin places (below) the tree builder gave the ingest gate a
+tree whose every level already drives eight loads, so the leaves had no
+net to hang from. The first such run left five event leaves without a
+driver, so 34 registers were unclocked; reading the leaves' drivers in the
+tree stage's database showed it, and the run was stopped. A trunk buffer of its own on the gate's output, at the registers'
+centre, made input hold worse (-0.155 ns against -0.067 ns), since the gate
+then drives 400 um of wire. The step now tries the registers' own leaf
+level and the levels above it, keeps a group on its own leaves when no
+place clears more hold, and stops the stage if a leaf would stay without a
+driver. With the base's pins all five groups of the ingest gate stay, so
+the event inputs carry their hold cells as in the trial.
+
 Sign-off
 --------
 
@@ -392,8 +404,110 @@ byte for byte (SHA-256 ``b7bae129b06a83f3``). With the APB pins where the
 base has them, the placed grade reads -0.431 ns on a crossing path
 (``u_regs.coeff[11]``, 9.0 ns bound) and -0.216 ns on the weights with
 ideal clocks, where the earlier placement read no miss; the tree and route
-stages repaired misses of twice that before. The grade has not been routed
-or signed off with the base's pins yet; the next whole run does that.
+stages repaired misses of twice that before. The grade laid out with the
+base's pins follows (Layout with the base's pins).
+
+Layout with the base's pins
+---------------------------
+
+The grade was then laid out again from commit 3a3dc45 in the working build
+(``make fast THREADS=8``, 26 minutes from the floorplan to the closure
+stage). The tree stage's repair left one hold miss of -0.765 ns at fast on
+a ``pclk`` scan path (``u_apb.wdata[2]`` to ``u_apb.wdata[12]``, under the
+1.0 ns hold uncertainty, RSZ-0064), which the route stage's repair mended
+(+0.150 ns after it). Global route showed no overflow. The closure stage
+found every lead within 0.8 +- 0.1 ns (0.728 to 0.880 ns) and changed
+nothing. The flow's reading of the closure database, in ns at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins off the base's (256d3b6)
+     - the base's pins (3a3dc45)
+   * - event input
+     - +0.286
+     - +0.281
+   * - transform products
+     - +0.613
+     - +0.449
+   * - bank SRAM read
+     - +0.437
+     - +0.489
+   * - weights
+     - +0.491
+     - +0.712
+   * - crossings (9.0 ns bound)
+     - +0.870
+     - +0.809
+   * - readout ports
+     - +0.631
+     - +0.928
+   * - bank loop to SRAM write pins
+     - +0.828
+     - +1.069
+   * - bank loop
+     - +0.875
+     - +1.215
+   * - floor flag
+     - +1.356
+     - +1.496
+
+Hold reads +0.101 ns at fast in the flow.
+
+``signoff run signoff/lmh-fast.toml --record --out build/signoff-fast-try5`` on
+the closure database::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  bench        16 of 16 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  placement    3 of 3 items passed, 35 s
+   PASS  antenna      1 of 1 items passed, 60 s
+   PASS  crossings    8 of 8 items passed, 61 s
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  parasitics   3 of 3 items passed, 106 s
+   PASS  electrical   19 of 19 items passed, 108 s
+   PASS  slack        36 of 36 items passed, 110 s
+   PASS  corners      12 of 12 items passed, 114 s
+   PASS  grid         7 of 7 items passed, 118 s
+   PASS  coverage     3 of 3 items passed, 128 s
+   PASS  macros       11 of 11 items passed, 136 s
+   PASS  mutants      2 of 2 items passed, 154 s
+   PASS  clocks       16 of 16 items passed, 179 s
+   PASS  constrained  19 of 19 items passed, 179 s
+   PASS  exceptions   3 of 3 items passed, 180 s
+   PASS  sdc          23 of 23 items passed, 180 s
+   PASS  gatesim      24 of 24 items passed, 243 s
+   PASS  power        4 of 4 items passed, 342 s
+   PASS  routing      6 of 6 items passed, 465 s
+   PASS  rtl          7 of 7 items passed, 491 s
+   PASS  ir           2 of 2 items passed, 576 s
+   PASS  lvs          11 of 11 items passed, 711 s
+   PASS  drc          3 of 3 items passed, 2799 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The grade's own scripts on this database (``make fast-checks``) all passed
+but the spare reach::
+
+   FAIL reach: clkbuf_3_2__f_u_lookup.u_write_data_gate.gated_clk at (259.44, 1234.17) um is 164.60 um from cluster g015, over 160.0 um
+   FAIL reach: clkbuf_2_1_0_u_lookup.u_write_data_gate.gated_clk at (256.08, 1237.95) um is 164.37 um from cluster g015, over 160.0 um
+   CHECK SPARE REACH FAIL (2)
+
+Two clock buffers of the lookup's table write data gate lie just outside
+the reach of the spare grid at the west end of the band, where the
+placement with the base's pins put them.
+The limit stays 160 um; the fix is a cluster there (or the grid's first
+column moved west), which needs the stitch stage and everything after it
+again. The lead reads 0.707 to 0.853 ns, the loop +2.118 ns on the loop and
++0.506 ns on every path the check reads at slow.
 
 What was not checked
 --------------------
@@ -406,8 +520,17 @@ What was not checked
   files byte for byte (``6_cts``, SHA-256 ``ccc7b33fe3d342eb``; ``7_route``,
   ``5a8a3d7ed4a07759``). The derivative's stages and the final, ECO and
   views stages were not rerun.
-* ``make views`` has not written the grade's views, so the abstract check
-  (``make check-lef-fast``) has run only on the released revisions' views:
-  the base's and the ECO revision's LEF pass against the base's, the
-  derivative's fails on its size and 191 shapes, and a copy with one moved
-  pin fails on that pin.
+* ``make views`` has not written the grade's views into ``build/views``.
+  They were written twice to scratch folders from the sign-off runs'
+  extractions, and the abstract check (``make check-lef-fast``) compared
+  each with release 1.2's base abstract: the first layout failed on 88 pins
+  (above), and the layout with the base's pins passed::
+
+     PASS size: CLASS BLOCK, FOREIGN lmh_top 0 0, SIZE 3021.6 BY 2014.4
+     PASS pins: 191 pins with the same direction and use
+     PASS shapes: 430 port shapes of 191 pins
+     PASS obstruction layers: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+  The base's and the ECO revision's abstracts also pass against the base's,
+  the derivative's fails on its size and 191 shapes, and a copy with one
+  moved pin fails on that pin.

@@ -310,6 +310,15 @@ Runs
      -
      -
      - 52%; all 189 signal pins on release 1.0's places
+   * - faster grade with the base's pins
+     - 3a3dc45, working tree
+     - GDS and whole sign-off of ``9_closure``
+     - +0.203 (slow)
+     - 0.000
+     - +0.101 (fast)
+     - 0
+     - 0 (DRC and LVS pass); SIGNOFF PASS lmh-fast; spare reach fails by 4.6 um
+     - 54.54%, every signal pin on the base's place
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),

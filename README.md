@@ -61,16 +61,16 @@ timing.
 | throughput | one event a cycle | 100 accepted events per 100 cycles | same | same | same | 100 accepted events per 100 cycles at 9.0 ns |
 | bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (with `test=floor`); 100%; 29 of 30 and 20 of 20 | as the ECO revision | pass (the flag's tests in `test=floor`); 100%; 29 of 30 and 20 of 20; 6 of 6 planted faults of the flag fail the bench | pass (with `test=floor` and its forwarded-bytes test); 100%; 29 of 30 and 20 of 20 |
 | gate-level bench | pass | pass | pass | pass | pass | pass |
-| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 66,457 placed with 1,254 spares | none added, removed, moved or resized; 82 spares used; 57,399 synthesized in the reference | 56,973 synthesized (53,254 without buffers and ties; ceiling 64,000), 67,381 placed with 2,156 spares |
-| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.180 ns func, +1.705 ns shift | +0.180 ns func, +1.675 ns shift | +0.327 ns func at 9.0 ns, +0.870 ns shift |
-| hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.081, +0.184, +0.277 ns | +0.083, +0.184, +0.278 ns | +0.057 ns (fast), +0.184 ns (typ), +0.334 ns (slow) |
-| bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +2.152 ns and +1.493 ns (`make check-loop-compact`) | met, +2.140 ns and +1.493 ns (`make check-loop-compact-eco`) | met at 9.0 ns, +2.056 ns on the loop at slow, +0.460 ns on every path the check reads (`make check-loop-fast`) |
-| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.559 ns, port skew 0.332 ns, clock slew 92 ps | pass: skew 0.563 ns, port skew 0.332 ns, clock slew 92 ps; tree unchanged ([frozen]) | pass: skew 0.721 ns, port skew 0.328 ns, clock slew 65 ps |
-| SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.665 to 0.788 ns | 0.666 to 0.788 ns | 0.702 to 0.830 ns at slow (`make check-clock-lead-fast`, the lead that the specification states for the grade) |
-| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um, 76.26%; release 1.1's pins, pin order and feed points | met; base layers, ports, pins, pin order and outline unchanged ([frozen]) | met, 54.51%; the base's die, event pin order and feed points, but 88 APB and readout pins off the base's places (placed from the base's since, not yet routed) |
-| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.140% (VSS), 0.064% (VDD) at its own feed points | 0.140%, 0.064% | 0.084% (VSS), 0.073% (VDD) at the chip's feed points |
-| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 181.1 mW on the workload at 111 MHz (89.5 mW in the SRAMs) |
-| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 154,731 instances) | clean (0 markers of 862 rules; LVS 154,731 instances; no cell added for antennas) | clean (0 markers of 862 rules; LVS 269,666 instances) |
+| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 66,457 placed with 1,254 spares | none added, removed, moved or resized; 82 spares used; 57,399 synthesized in the reference | 56,973 synthesized (53,254 without buffers and ties; ceiling 64,000), 67,599 placed with 2,156 spares |
+| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.180 ns func, +1.705 ns shift | +0.180 ns func, +1.675 ns shift | +0.203 ns func at 9.0 ns (`ev_data[32]`), +0.809 ns shift |
+| hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.081, +0.184, +0.277 ns | +0.083, +0.184, +0.278 ns | +0.101 ns (fast), +0.184 ns (typ), +0.310 ns (slow) |
+| bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +2.152 ns and +1.493 ns (`make check-loop-compact`) | met, +2.140 ns and +1.493 ns (`make check-loop-compact-eco`) | met at 9.0 ns, +2.118 ns on the loop at slow, +0.506 ns on every path the check reads (`make check-loop-fast`) |
+| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.559 ns, port skew 0.332 ns, clock slew 92 ps | pass: skew 0.563 ns, port skew 0.332 ns, clock slew 92 ps; tree unchanged ([frozen]) | pass: skew 0.690 ns, port skew 0.233 ns, clock slew 61 ps |
+| SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.665 to 0.788 ns | 0.666 to 0.788 ns | 0.707 to 0.853 ns at slow (`make check-clock-lead-fast`, the lead that the specification states for the grade) |
+| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um, 76.26%; release 1.1's pins, pin order and feed points | met; base layers, ports, pins, pin order and outline unchanged ([frozen]) | met, 54.54%; the base's die, every signal pin on the base's place, the base's feed points |
+| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.140% (VSS), 0.064% (VDD) at its own feed points | 0.140%, 0.064% | 0.071% (VSS), 0.064% (VDD) at the chip's feed points |
+| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 180.9 mW on the workload at 111 MHz (89.5 mW in the SRAMs) |
+| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 154,731 instances) | clean (0 markers of 862 rules; LVS 154,731 instances; no cell added for antennas) | clean (0 markers of 862 rules; LVS 270,120 instances) |
 | electrical | slew, capacitance, fanout | pass | pass | pass | pass | pass |
 | equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL | pass against the patched RTL | pass against the resynthesised patched RTL | pass against the grade's patched RTL |
 
@@ -117,15 +117,24 @@ THREADS=8`), `signoff run signoff/lmh-fast.toml --record` gave
 and every own script of the grade passed (`make fast-checks`). A fresh
 clone of that commit (`make fast THREADS=8`, empty build folder and HOME,
 50 minutes) rebuilt the grade's synthesized netlist and closure DEF file
-byte for byte. The figures in the table's last column are from that
-sign-off run (`runs/fast.rst`). That layout is not the one to hand off:
+byte for byte. That layout is not the one to hand off:
 its abstract, written once to a scratch folder, has 53 APB pins and 35
 readout pins at other places than the base's, since the pin placer placed
 them from the grade's own placement. The grade now places every signal pin
-from the base's places (`flow/lmh_pin_places.tsv`, `make pin-places`), and
-its placed database has all 189 on them, but it has not been routed or
-signed off with them. No whole run has built the grade yet, so release 1.3
-is not made.
+from the base's places (`flow/lmh_pin_places.tsv`, `make pin-places`).
+Laid out again with them from commit 3a3dc45 in the working build (`make
+fast THREADS=8`), with all 189 signal pins on the base's places, it gave
+
+    SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its abstract, written to a scratch folder, now matches release 1.2's
+base abstract in size, all 191 pins with their 430 shapes and the
+obstruction layers (`make check-lef-fast`). Every own script of the grade
+passed but the spare reach: two clock
+buffers of the lookup's table write data gate are 164.6 um from the
+nearest spare cluster, over the 160 um reach. The table's last column
+has that sign-off run's figures (`runs/fast.rst`). No whole run has built
+the grade yet, so release 1.3 is not made.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI
@@ -145,8 +154,9 @@ cycle-identity proofs, bench patch, flow with its closure stage, sign-off
 configuration and own checks, signed off in its working build.
 
 Open: nothing of the specification's targets. No item is pending, and
-there is no `signoff/pending`. The faster grade must be laid out and signed
-off again with the base's pin places. The whole run of all five revisions (`make
+there is no `signoff/pending`. The faster grade's spare reach misses by
+4.6 um with the base's pin places (a cluster at the west end of the band
+is the fix, from the stitch stage on). The whole run of all five revisions (`make
 signoff`, which now builds and signs off the grade after the derivative
 pair) has not been run; it must give SIGNOFF PASS for all five and rebuild
 release 1.2's four final DEF files and netlists byte for byte. The grade's
@@ -227,13 +237,15 @@ Known weaknesses:
   repair; its add is about 20 stages of small NAND cells, and every bank's
   loop is 41 cells at +4.119 ns on the netlist with no wires. The released
   revisions keep the script, since changing it would change their netlists.
-* The grade's 35 event input registers are on leaves of their own at the
-  top of the ingest clock gate's tree, which brings input hold before repair
-  from -0.090 ns to +0.036 ns or more at fast. The hold repair still puts
-  one delay cell on each of 32 of them to reach its 0.15 ns margin (58 cells
-  in the trial); input hold with no cell at all would need the event
-  registers on a clock gate of their own beside the event pins. The event
-  input has +0.327 ns of setup at sign-off.
+* The grade's event input registers carry hold cells. In the signed-off
+  layout (256d3b6) they were on leaves of their own at the top of the ingest
+  clock gate's tree, which brought input hold before repair from -0.090 ns
+  to +0.036 ns or more at fast, and the repair still put one delay cell on
+  each of 32 of them (58 in the trial); the event input had +0.327 ns of
+  setup at sign-off. With the base's pin places every level of the gate's
+  tree is full, so the registers stay on their own leaves and keep the
+  trial's cells. Input hold with no cell would need the event registers on
+  a clock gate of their own beside the event pins.
 * The global route reads each short net with a stub from every pin to its
   gcell's centre (about 3.5 um a pin), so the route stage's repair works
   against about 0.6 ns a path of load on cones of short nets that the
