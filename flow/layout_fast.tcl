@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] layout_shared.tcl]
 # loop, where a fix to the add, the clamp or a flag term would be made.
 set spare_pitch 240.0
 set spare_grid_rows 7
+# The two west columns' points on the coordinate tables stand at the tables' outer edges instead of being
+# dropped: without them a clock buffer of the lookup's write-data gate just above table a stood 164.6 um from the
+# nearest cluster (3a3dc45's layout).
+set spare_table_edge 1
 set spare_reach 160.0
 set spare_channel_reach 245.0
 set spare_units {regs u_regs. ingest u_ingest. readout u_readout.}

@@ -114,8 +114,9 @@ proc cluster_layout {x y widths} {
 }
 
 # CLUSTER POINTS
-# The grid spans the core between the bank rows' halos, four rows by the settings' pitch; points on a table or
-# in the channel are dropped. Two more stand at the channel's ends, and one beside each named unit's cells.
+# The grid spans the core between the bank rows' halos, the settings' rows on its pitch; points in the channel
+# are dropped, and so are points on a table unless the settings set spare_table_edge, which moves them to the
+# table's nearer edge. Two more stand at the channel's ends, and one beside each named unit's cells.
 set band_bottom 0
 set band_top [$core yMax]
 foreach inst [$block getInsts] {
@@ -139,7 +140,19 @@ for {set column 0} {$column < $columns} {incr column} {
     set dropped 0
     foreach table [list $table_a $table_b] {
       if {[overlaps $point [list [$table xMin] [$table yMin] [$table xMax] [$table yMax]]]} {
-        set dropped 1
+        if {[info exists spare_table_edge] && $spare_table_edge} {
+          # The point moves to the table's nearer top or bottom edge, outside its halo; one that lands in the
+          # channel is dropped below.
+          set halo [ord::microns_to_dbu $macro_halo]
+          if {[$table yMax] - $y < $y - [$table yMin]} {
+            set y [expr {[$table yMax] + $halo}]
+          } else {
+            set y [expr {[$table yMin] - $halo}]
+          }
+          set point [list $x $y $x $y]
+        } else {
+          set dropped 1
+        }
       }
     }
     if {[overlaps $point $channel]} {
