@@ -72,16 +72,16 @@ lmh-fast,bench_cycles,22537
 lmh-fast,bench_throughput_pct,100
 lmh-fast,bench_workload_end_ns,127464
 lmh-fast,bench_workload_start_ns,28462
-lmh-fast,cell_area_um2,988108
+lmh-fast,cell_area_um2,990387
 lmh-fast,core_area_um2,5.97905e+06
 lmh-fast,die_area_um2,6.08671e+06
 lmh-fast,excepted_endpoints,2472
 lmh-fast,exceptions,15
-lmh-fast,hold_slack_ns,0.100782
+lmh-fast,hold_slack_ns,0.109609
 lmh-fast,max_delays_ns,9
 lmh-fast,period_ns,9
-lmh-fast,power_mw,180.947
-lmh-fast,setup_slack_ns,0.202703
+lmh-fast,power_mw,181.089
+lmh-fast,setup_slack_ns,0.091698
 lmh-fast,synth_cells,56973
-lmh-fast,timed_endpoints,23684
-lmh-fast,wire_length_um,3.49884e+06
+lmh-fast,timed_endpoints,23700
+lmh-fast,wire_length_um,3.50889e+06
