@@ -218,7 +218,7 @@ The faster grade was reviewed again after its trial: the requirements, the plan'
    * - 37. The split floor flag removes ``u_control.floored_reg``, which the shared layout settings name as the spare flops' clock reference, so the grade's stitch stage would stop on a missing register.
      - low
      - The grade's own layout settings name ``u_control.clear_chosen_reg``; the shared settings are unchanged.
-     - the grade's flow through the stitch stage; the derivative's stitched DEF in the next whole run
+     - the grade's flow through the stitch stage; the derivative's final DEF byte for byte release 1.2's in the tenth whole run (runs, Whole sign-off runs)
    * - 38. The floor revision's clamp has four results (the sum, 0x7FFFFFFF, zero, and 0x80000000 when a negative overflow comes with ``add_delayed`` low), where the plan listed three. The fourth cannot occur at the top, but a bank equivalence with free inputs fails on it.
      - low
      - The clamp keeps all four results.

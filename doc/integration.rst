@@ -287,7 +287,7 @@ change only in the clock's period. On the sign-off workload at 111 MHz
 it draws 181.1 mW at the typical corner (89.5 mW in the SRAMs), against
 160.4 mW for the ECO revision at 100 MHz, so the chip's supply budget for
 the block grows by about an eighth; the static drop at the base's feed
-points is 0.084% (VSS) and 0.073% (VDD). Its function is the ECO revision's
+points is 0.072% (VSS) and 0.089% (VDD) (tenth whole run, release 1.3). Its function is the ECO revision's
 (floor at zero, ``STATUS[3]``), cycle for cycle at every port. The test
 program's chain lengths come from the grade's netlist, since its scan order
 follows its own placement.

@@ -702,11 +702,11 @@ after 294.9 us, and with events spread evenly over the 8192 bins the bins
 saturate after 8192 x 32768 / 1.111 x 10^8 = 2.42 s. Frames of preview are
 kept shorter than that.
 
-The grade's setup slack at the slow corner, measured on its first
-signed-off database (commit 256d3b6) with its extraction (the flow's
-reading, which lay within 0.05 ns of sign-off on the ten worst paths). With
-the base's pin places the event input has +0.203 ns at sign-off and the
-transform products +0.449 ns in the flow:
+The grade's setup slack at the slow corner, measured on its released
+database (the tenth whole run, commit 10f518d) with its extraction, as the
+flow reads it (``scripts/report_groups.tcl``). Sign-off reads the event
+input at +0.092 ns (``ev_data[32]``), 71 ps less than the flow; the
+crossing paths read the same in both (+0.676 ns):
 
 .. list-table::
    :header-rows: 1
@@ -714,29 +714,29 @@ transform products +0.449 ns in the flow:
    * - path
      - slack at 9.0 ns
    * - event input, pin to register (2.2 ns left inside)
-     - +0.286 ns
+     - +0.163 ns
    * - ``ev_ready`` output
-     - +0.523 ns
+     - +1.105 ns
    * - readout ports
-     - +0.631 ns
+     - +0.792 ns
    * - bank SRAM read, clock to read register (0.8 ns lead)
-     - +0.437 ns
+     - +0.510 ns
    * - coordinate SRAM read
-     - +1.743 ns
+     - +1.552 ns
    * - transform products
-     - +0.613 ns
+     - +0.447 ns
    * - weights
-     - +0.491 ns
+     - +0.819 ns
    * - bin map
-     - +0.972 ns
+     - +0.866 ns
    * - bank loop, forward register to forward register
-     - +0.875 ns
+     - +1.135 ns
    * - bank loop to the SRAM write pins
-     - +0.828 ns
+     - +1.135 ns
    * - floor flag terms
-     - +1.356 ns
+     - +1.607 ns
    * - crossbar register to the banks
-     - +5.662 ns
+     - +5.623 ns
 
 Two units differ inside, with the same behaviour at their ports:
 

@@ -136,3 +136,9 @@ check-pin-order-case: check-pin-order
 	@grep -q '^> .*ev_data\[20\]' $(LMH_VIEWS)/logs/check_event_pin_moved.log || \
 	  { echo "check-pin-order failed, but not on ev_data[20]"; exit 1; }
 	@echo "check-pin-order fails on a moved pin, as it must"
+
+# The faster grade's layout picture, committed as runs/layout_fast.png, from its closure database.
+.PHONY: fast-layout-png
+fast-layout-png:
+	@test -f $(LMH_FAST_BUILD)/9_closure.odb || { echo "fast-layout-png: no $(LMH_FAST_BUILD)/9_closure.odb (make fast)"; exit 1; }
+	python3 scripts/layout_png.py $(LMH_FAST_BUILD)/9_closure.odb runs/layout_fast.png

@@ -6,11 +6,12 @@ outline, pins, grid and feed points, with the floor revision's function.
 The trial (runs, Faster grade trial) took the floor revision's netlist
 through the tree stage and read -0.840 ns at global route. This record
 covers the grade's own RTL patch, its proofs, the flow's changes, the first
-routed layouts and their sign-off. The figures are from the working tree
-at commit 256d3b6: ``build/lmh-fast/`` built with ``make fast THREADS=8``
-(the route stage took 37 minutes and the closure stage 6), and ``signoff
-run signoff/lmh-fast.toml --record`` on it. No whole run has built the
-grade yet.
+routed layouts and their sign-off. The first figures are from the working
+tree at commit 256d3b6: ``build/lmh-fast/`` built with ``make fast
+THREADS=8`` (the route stage took 37 minutes and the closure stage 6), and
+``signoff run signoff/lmh-fast.toml --record`` on it. The layout with the
+base's pins follows, and the released layout is the tenth whole run's
+(commit 10f518d, section Tenth whole run).
 
 What changed
 ------------
@@ -503,28 +504,120 @@ but the spare reach::
 
 Two clock buffers of the lookup's table write data gate lie just outside
 the reach of the spare grid at the west end of the band, where the
-placement with the base's pins put them.
-The limit stays 160 um; the fix is a cluster there (or the grid's first
-column moved west), which needs the stitch stage and everything after it
-again. The lead reads 0.707 to 0.853 ns, the loop +2.118 ns on the loop and
-+0.506 ns on every path the check reads at slow.
+placement with the base's pins put them. The limit stays 160 um; the fix
+is a cluster there, which needs the stitch stage and everything after it
+again, and it was made at the tables' edges (Spare reach). The lead reads
+0.707 to 0.853 ns, the loop +2.118 ns on the loop and +0.506 ns on every
+path the check reads at slow.
+
+Spare reach
+-----------
+
+The spare grid's points that fall on the two coordinate tables were
+dropped, which left the band just above table a and just below table b, in
+the two west columns, as the farthest places from any cluster: about
+170 um at the tables' edges midway between the columns, by the nominal
+points. The two clock buffers above were placed there. The grade's
+settings now set ``spare_table_edge``: a grid point on a table moves to the
+table's nearer top or bottom edge, outside its halo, and a point that would
+land in the channel is still dropped. That adds four clusters (``g002``,
+``g004``, ``g012``, ``g014``) at 784.9 um and 1229.7 um, 102 in all. By
+the nominal points, every placeable point of the band is then within
+147.9 um of a cluster, the grid's own figure. The base's and the
+derivative's settings do not set it, and their spare insertion and layouts
+are unchanged (below). The stitch stage and all after it rerun.
+
+Tenth whole run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of
+commit 10f518d with an empty build folder and an empty HOME built all five
+revisions and ended after 11,764 s with exit 0 (``runs/whole_runs.rst``).
+The grade's flow ran beside the base's and the derivative's and reached
+its closure database 55 minutes in; its sign-off ran after the derivative
+pair's. The closure stage read the leads at 0.704 to 0.878 ns and changed
+nothing. The flow's reading of the closure database (``make``'s own
+report, ``scripts/report_groups.tcl`` with the stage's extraction), in ns
+at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - tenth whole run (10f518d)
+   * - event input
+     - +0.163
+   * - transform products
+     - +0.447
+   * - bank SRAM read
+     - +0.510
+   * - crossings (9.0 ns bound)
+     - +0.676
+   * - readout ports
+     - +0.792
+   * - weights
+     - +0.819
+   * - bin map
+     - +0.866
+   * - bank loop to SRAM write pins
+     - +1.135
+   * - bank loop
+     - +1.135
+   * - floor flag
+     - +1.607
+
+Hold reads +0.110 ns at fast in the flow. Sign-off::
+
+   SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.092 ns at slow on ``ev_data[32]`` (the flow reads +0.163 ns
+on the same path; the crossing path ``u_apb.address[2]`` to
+``u_regs.coeff[11]`` reads +0.676 ns in both), +0.676 ns in shift mode,
+hold +0.110 ns at fast, +0.190 ns at typ and +0.323 ns at slow, clock skew
+0.761 ns, port skew 0.188 ns, clock slew 65 ps, static drop 0.072% (VSS)
+and 0.089% (VDD), 181.1 mW on the workload at 111 MHz (89.5 mW SRAMs,
+30.1 mW clock), DRC with 0 markers of 862 rules and LVS on 270,033
+instances. The mutants check caught 29 of 30 and 20 of 20. The record
+check wrote the grade's 17 figures to ``runs/signoff.csv``.
+
+Every own script of the grade passed in the same run: the four-state run,
+scan shift through every chain (3,404 cycles of 40 ns), the lead (0.688 to
+0.851 ns at slow, the specification's 0.8 ns for the grade), the layout
+(54.58%), the loop at 9.0 ns (+1.927 ns on the loop, +0.525 ns on every
+path it reads at slow), the feed points, pin order and floorplan against
+the base's files, the spares, their reach::
+
+   INFO outside the channel: 64950 cells, limit 160.0 um, worst 147.49 um (_067558_ to g073), 0 over
+   INFO in the channel: 542 cells, limit 245.0 um, worst 239.64 um (u_lookup.sram_address_a\[8\]_reg to channel_east), 0 over
+   CHECK SPARE REACH PASS
+
+the 64 hit copies, the proofs with their planted differences, and the lead
+check's case.
+
+The grade's event inputs: 34 of the 49 event input ports (``ev_valid``
+and ``ev_data``) reach their register through one hold cell each (counted
+on the closure database by following each port's net to its register), as
+in the layout from 3a3dc45.
+
+Release 1.2's four final DEF files and synthesized netlists came out byte
+for byte in the same run. The layout picture ``runs/layout_fast.png`` is
+this run's closure database (``make fast-layout-png``).
 
 What was not checked
 --------------------
 
-* No whole run has built the grade beside the released revisions, so the
-  byte-for-byte rebuild of release 1.2's DEF files with the grade's changes
-  in the tree is not yet shown by a run of ``make signoff``. The base's tree
-  and route stages, rerun with this commit's scripts on the ninth whole
-  run's stitched and tree-stage databases (8 threads), wrote the same DEF
-  files byte for byte (``6_cts``, SHA-256 ``ccc7b33fe3d342eb``; ``7_route``,
-  ``5a8a3d7ed4a07759``). The derivative's stages and the final, ECO and
-  views stages were not rerun.
-* ``make views`` has not written the grade's views into ``build/views``.
-  They were written twice to scratch folders from the sign-off runs'
-  extractions, and the abstract check (``make check-lef-fast``) compared
-  each with release 1.2's base abstract: the first layout failed on 88 pins
-  (above), and the layout with the base's pins passed::
+* The flow reads the event input 71 ps kinder than sign-off (+0.163
+  against +0.092 ns on ``ev_data[32]``). Sign-off's report lists five paths
+  a group, so the one register path that both list is the crossing path
+  (+0.676 ns in both); the flow's ten worst register paths were not
+  compared with sign-off's in this run, and the cause of the difference on
+  the port paths was not traced.
+
+* Before the tenth whole run the grade's views were written twice to
+  scratch folders from the sign-off runs' extractions, and the abstract
+  check (``make check-lef-fast``) compared each with release 1.2's base
+  abstract: the first layout failed on 88 pins (above), and the layout with
+  the base's pins passed::
 
      PASS size: CLASS BLOCK, FOREIGN lmh_top 0 0, SIZE 3021.6 BY 2014.4
      PASS pins: 191 pins with the same direction and use

@@ -319,6 +319,16 @@ Runs
      - 0
      - 0 (DRC and LVS pass); SIGNOFF PASS lmh-fast; spare reach fails by 4.6 um
      - 54.54%, every signal pin on the base's place
+   * - faster grade, tenth whole run (release 1.3)
+     - 10f518d, fresh clone
+     - GDS and whole sign-off of ``9_closure``
+     - +0.092 (slow, ``ev_data[32]``)
+     - 0.000
+     - +0.110 (fast)
+     - 0
+     - 0 (DRC and LVS pass); SIGNOFF PASS lmh-fast, 29 passed; every own
+       script passed (spare reach 147.5 um at worst)
+     - 54.58%, 67,736 cells with 2,244 spares in 102 clusters
 
 Records: ``synthesis.rst`` (cell count and CORDIC depth),
 ``placement.rst`` (the placed timing misses and their fixes),

@@ -539,3 +539,42 @@ bench and the metal-only revision's planted faults passed with it on
 netlists rebuilt from this commit. Every own script passed on all four
 revisions, as in the eighth run, and ``--record`` left
 ``runs/signoff.csv`` unchanged.
+
+Tenth whole run (commit 10f518d)
+--------------------------------
+
+The first run with all five revisions: the four of release 1.2 and the
+faster grade, whose flow (the grade's patched sources, its SDC pair, layout
+settings, tree and route steps and closure stage) runs beside the base's
+and the derivative's, and whose sign-off follows the derivative pair's.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a fresh clone with
+an empty build folder and an empty HOME.
+
+The base reached GDS 40 minutes in, the derivative 42 minutes, the grade's
+closure stage 51 minutes, and the ECO and metal-only stages 56 minutes. The
+base and the ECO revision were signed off side by side (ended 105 minutes
+in), then the derivative and the metal-only revision (ended 144 minutes in)
+while the own scripts ran on the first pair, then the grade (ended 191
+minutes in) while the own scripts ran on the second pair, then the grade's
+own scripts. ``make signoff`` ended after 11,764 s with exit 0.
+
+Verdicts::
+
+   SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-compact-eco: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The four final DEF files (``build/lmh/8_final.def``,
+``build/lmh-eco/9_eco.def``, ``build/lmh-compact/8_final.def`` and
+``build/lmh-compact-eco/9_eco.def``) and the four synthesized netlists are
+byte for byte release 1.2's (the eighth run's build, compared by SHA-256).
+Every own script passed on all five revisions; on the grade these are the
+four-state run, scan shift, the lead against the specification's figure
+for the grade, layout, loop at 9.0 ns, feed points, pin order, floorplan,
+spares and their reach, the hit copies, the cycle-identity proofs with
+their planted differences, and the lead check's case. ``--record`` left
+the four released revisions' rows of ``runs/signoff.csv`` unchanged and
+renewed the grade's (setup +0.092 ns at 9.0 ns, hold +0.110 ns, 181.1 mW);
+the grade's figures are in ``fast.rst`` (Tenth whole run).
