@@ -578,3 +578,24 @@ their planted differences, and the lead check's case. ``--record`` left
 the four released revisions' rows of ``runs/signoff.csv`` unchanged and
 renewed the grade's (setup +0.092 ns at 9.0 ns, hold +0.110 ns, 181.1 mW);
 the grade's figures are in ``fast.rst`` (Tenth whole run).
+
+At commit c7f517c (this run's ``runs/signoff.csv``, no other change), in
+the same build folder, ``signoff run CONFIG --release --out
+build/signoff-release/NAME`` gave, two at a time::
+
+   SIGNOFF PASS lmh-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lmh-eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lmh-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lmh-compact-eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS lmh-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 849, 910, 745, 882 and 803 s (a first call for the base named
+``signoff/lmh-base.toml``, which does not exist, and stopped with SIGNOFF
+ERROR; the base's configuration is ``signoff/lmh.toml``, run after the
+derivative). The record check compared 19, 20, 19, 19
+and 19 figures with ``runs/signoff.csv``, all within 2%. The release runs'
+DRC deck ran 590 rules, and each run notes that density was not checked.
+``make views`` wrote all five revisions' views beside them (exit 0, 727 s
+at 4 threads) and ended with the grade's abstract check, which passed
+(size, 191 pins with 430 shapes, obstruction layers against the base's
+abstract) and failed on its moved-pin case, as it must.

@@ -17,9 +17,10 @@ written by `make layout-png` (`scripts/layout_png.py`);
 `runs/layout_eco.png` is the ECO revision's and `runs/layout_compact.png`
 the compact derivative's from the same run. The metal-only revision has the
 derivative's cells and places, so its picture is the derivative's.
+`runs/layout_fast.png` is the faster grade's closure database from the
+tenth whole run (commit 10f518d), written by `make fast-layout-png`.
 
-The block comes in four released revisions and a faster grade. The base
-keeps signed bins that saturate both ways. The ECO revision, made as an ECO on the base's final
+The block comes in five released revisions. The base keeps signed bins that saturate both ways. The ECO revision, made as an ECO on the base's final
 database, holds at zero any bin that a delayed event would take below zero
 and sets the sticky `STATUS[3]` (`floored`). The compact derivative carries
 the ECO revision's function, laid out anew by the whole flow in a second
@@ -37,50 +38,51 @@ design review is in `doc/design_review.rst`.
 
 ## Status
 
-All four revisions are signed off. The eighth whole run (`make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 8fe6507, empty
-build folder and HOME, 8,844 s, exit 0) gave
+All five revisions are signed off. The tenth whole run (`make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 10f518d,
+empty build folder and HOME, 11,764 s, exit 0) gave
 
     SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS lmh-compact-eco: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-with DRC and LVS in each, and every own script passed on all four
-(`runs/whole_runs.rst`). The base's and the ECO revision's final DEF files
-are byte for byte release 1.0's, and their figures are the seventh run's.
-The ninth whole run (commit 1ca5a2f, after the clock grade
-selector and the bench's clock alignment, 8,651 s, exit 0) gave the same
-four verdicts, rebuilt all four final DEF files and synthesized netlists
-byte for byte, and left `runs/signoff.csv` unchanged. The figures below
-are from the eighth run and are the ones in `runs/signoff.csv`. There is one level, so flat timing is the level's own
-timing.
+with DRC and LVS in each, and every own script passed on all five
+(`runs/whole_runs.rst`). The four final DEF files and synthesized netlists
+of release 1.2 were rebuilt byte for byte, and the base's and the ECO
+revision's are release 1.0's. The first four columns below are the eighth
+run's figures, which the ninth and tenth runs left unchanged in
+`runs/signoff.csv`; the faster grade's column is the tenth run's. There is
+one level, so flat timing is the level's own timing.
 
 | target | specification | base | ECO revision | compact derivative | metal-only revision | faster grade |
 |---|---|---|---|---|---|---|
 | throughput | one event a cycle | 100 accepted events per 100 cycles | same | same | same | 100 accepted events per 100 cycles at 9.0 ns |
 | bench, coverage, mutants | pass, 90% lines and branches | pass; 100%; 29 of 30 and 20 of 20 mutants | pass (with `test=floor`); 100%; 29 of 30 and 20 of 20 | as the ECO revision | pass (the flag's tests in `test=floor`); 100%; 29 of 30 and 20 of 20; 6 of 6 planted faults of the flag fail the bench | pass (with `test=floor` and its forwarded-bytes test); 100%; 29 of 30 and 20 of 20 |
 | gate-level bench | pass | pass | pass | pass | pass | pass |
-| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 66,457 placed with 1,254 spares | none added, removed, moved or resized; 82 spares used; 57,399 synthesized in the reference | 56,973 synthesized (53,254 without buffers and ties; ceiling 64,000), 67,599 placed with 2,156 spares |
-| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.180 ns func, +1.705 ns shift | +0.180 ns func, +1.675 ns shift | +0.203 ns func at 9.0 ns (`ev_data[32]`), +0.809 ns shift |
-| hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.081, +0.184, +0.277 ns | +0.083, +0.184, +0.278 ns | +0.101 ns (fast), +0.184 ns (typ), +0.310 ns (slow) |
-| bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +2.152 ns and +1.493 ns (`make check-loop-compact`) | met, +2.140 ns and +1.493 ns (`make check-loop-compact-eco`) | met at 9.0 ns, +2.118 ns on the loop at slow, +0.506 ns on every path the check reads (`make check-loop-fast`) |
-| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.559 ns, port skew 0.332 ns, clock slew 92 ps | pass: skew 0.563 ns, port skew 0.332 ns, clock slew 92 ps; tree unchanged ([frozen]) | pass: skew 0.690 ns, port skew 0.233 ns, clock slew 61 ps |
-| SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.665 to 0.788 ns | 0.666 to 0.788 ns | 0.707 to 0.853 ns at slow (`make check-clock-lead-fast`, the lead that the specification states for the grade) |
-| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um, 76.26%; release 1.1's pins, pin order and feed points | met; base layers, ports, pins, pin order and outline unchanged ([frozen]) | met, 54.54%; the base's die, every signal pin on the base's place, the base's feed points |
-| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.140% (VSS), 0.064% (VDD) at its own feed points | 0.140%, 0.064% | 0.071% (VSS), 0.064% (VDD) at the chip's feed points |
-| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 180.9 mW on the workload at 111 MHz (89.5 mW in the SRAMs) |
-| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 154,731 instances) | clean (0 markers of 862 rules; LVS 154,731 instances; no cell added for antennas) | clean (0 markers of 862 rules; LVS 270,120 instances) |
+| cells | about 32,000 (estimate) | 56,669 synthesized (53,005 without buffers and ties), 64,529 placed | 199 added, 27 removed, none moved or resized (limit 300) | 56,718 synthesized (53,038), 66,457 placed with 1,254 spares | none added, removed, moved or resized; 82 spares used; 57,399 synthesized in the reference | 56,973 synthesized (53,254 without buffers and ties; ceiling 64,000), 67,736 placed with 2,244 spares in 102 clusters |
+| clk_core setup, slow, OCV | met at 10 ns | +0.639 ns func, +1.899 ns shift | +0.640 ns func, +1.833 ns shift | +0.180 ns func, +1.705 ns shift | +0.180 ns func, +1.675 ns shift | +0.092 ns func at 9.0 ns (`ev_data[32]`), +0.676 ns shift |
+| hold, every corner and mode | met; at least 0.05 ns | +0.086 ns (fast), +0.174 ns (typ), +0.309 ns (slow) | +0.086, +0.180, +0.313 ns | +0.081, +0.184, +0.277 ns | +0.083, +0.184, +0.278 ns | +0.110 ns (fast), +0.190 ns (typ), +0.323 ns (slow) |
+| bank loop | one cycle, no exception | met, +2.327 ns on the loop at slow, +1.356 ns on every path the check reads (`make check-loop`) | met, +1.840 ns and +1.006 ns (`make check-loop-eco`) | met, +2.152 ns and +1.493 ns (`make check-loop-compact`) | met, +2.140 ns and +1.493 ns (`make check-loop-compact-eco`) | met at 9.0 ns, +1.927 ns on the loop at slow, +0.525 ns on every path the check reads (`make check-loop-fast`) |
+| clocks | skew, slew, port registers | pass: skew 0.761 ns, port skew 0.173 ns, clock slew 74 ps | pass: skew 0.764 ns, port skew 0.173 ns, clock slew 74 ps; tree unchanged ([frozen]) | pass: skew 0.559 ns, port skew 0.332 ns, clock slew 92 ps | pass: skew 0.563 ns, port skew 0.332 ns, clock slew 92 ps; tree unchanged ([frozen]) | pass: skew 0.761 ns, port skew 0.188 ns, clock slew 65 ps |
+| SRAM clock lead | 0.8 +- 0.2 ns | 0.773 to 0.976 ns at slow (`make check-clock-lead`) | 0.774 to 0.976 ns | 0.665 to 0.788 ns | 0.666 to 0.788 ns | 0.688 to 0.851 ns at slow (`make check-clock-lead-fast`, the lead that the specification states for the grade) |
+| outline | base: 3:2 at 53%, die 3021.60 x 2014.40 um; compact: die within 2,900 x 1,500 um | met, 53.74% | met, 53.76%; ports, pins and pin order unchanged | met: die 2899.68 x 1500.00 um, 76.26%; release 1.1's pins, pin order and feed points | met; base layers, ports, pins, pin order and outline unchanged ([frozen]) | met, 54.58%; the base's die, every signal pin on the base's place, the base's feed points |
+| static IR drop | 3% per rail | 0.061% at the chip's feed points | 0.061% | 0.140% (VSS), 0.064% (VDD) at its own feed points | 0.140%, 0.064% | 0.072% (VSS), 0.089% (VDD) at the chip's feed points |
+| power | | 161.5 mW on the workload (81.1 mW SRAMs, 25.2 mW clock) | 160.4 mW (80.9 mW SRAMs, 25.2 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 163.5 mW (80.9 mW SRAMs, 27.3 mW clock) | 181.1 mW on the workload at 111 MHz (89.5 mW SRAMs, 30.1 mW clock) |
+| DRC, LVS, antennas, routing | clean | clean (0 markers of 862 rules; LVS 269,804 instances) | clean (0 markers; LVS 269,934 instances) | clean (0 markers of 862 rules; LVS 154,731 instances) | clean (0 markers of 862 rules; LVS 154,731 instances; no cell added for antennas) | clean (0 markers of 862 rules; LVS 270,033 instances) |
 | electrical | slew, capacitance, fanout | pass | pass | pass | pass | pass |
 | equivalence, rtl check | netlist equals RTL | pass | pass against the patched RTL | pass against the patched RTL | pass against the resynthesised patched RTL | pass against the grade's patched RTL |
 
 **Freeze.** The netlist and layout freeze of release 1.0 is the sixth
 whole run at commit 77b5782. The ECO revision starts from that run's final
 base database, which `make` rebuilds from the frozen RTL and scripts; the
-seventh, eighth and ninth runs rebuilt both to the same DEF files. A later change
+seventh to tenth runs rebuilt both to the same DEF files. A later change
 to the base needs a reason from a report, a review or a failing test,
 written in `runs/`. The compact derivative's layout is the eighth run's,
-and replaces release 1.1's; the metal-only revision starts from it.
+and replaces release 1.1's; the metal-only revision starts from it, and the
+ninth and tenth runs rebuilt both. The faster grade's layout is the tenth
+run's.
 
 **Release 1.0** is commit 76f809e (no tag has landed): at that commit
 `signoff run --release` passed for both configurations (`SIGNOFF PASS
@@ -101,40 +103,29 @@ lmh-base: 30 passed`, `lmh-eco: 31 passed`, `lmh-compact: 30 passed`,
 `runs/signoff.csv`), and `make views` wrote all four revisions' views. The
 release note is `RELEASE.md`.
 
+**Release 1.3** is commit c7f517c (no tag has landed), which records the
+tenth whole run and adds the faster grade to release 1.2's four
+revisions, which stand unchanged: at that commit, in the whole run's build
+folder, `signoff run --release` passed for all five configurations
+(`SIGNOFF PASS lmh-base: 30 passed`, `lmh-eco: 31 passed`,
+`lmh-compact: 30 passed`, `lmh-compact-eco: 32 passed`, `lmh-fast: 30
+passed`, the record check within 2% of
+`runs/signoff.csv`), and `make views` wrote all five revisions' views, with
+the grade's abstract matching the base's (`make check-lef-fast`). The
+release note is `RELEASE.md`.
+
 **Faster grade.** The grade `lmh-fast` (`signoff/lmh-fast.toml`) runs
 `clk_core` at 9.0 ns in the base's outline, pins and grid, with the floor
 revision's function. It has its own SDC pair and common sign-off
 configuration, selected by `LMH_GRADE=fast`, and its own RTL patch on top
 of the floor patch (`eco/fast/`): each bank's forward hit registers copied
 a byte, and the floor flag a register a bank, both proved cycle-identical
-to the floor revision's units (`make check-proofs-fast`). Its layout ends
-in a closure stage that sets the SRAM clock lead on the extracted database
-(`9_closure`). In the working build of commit 256d3b6 (`make fast
-THREADS=8`), `signoff run signoff/lmh-fast.toml --record` gave
-
-    SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-and every own script of the grade passed (`make fast-checks`). A fresh
-clone of that commit (`make fast THREADS=8`, empty build folder and HOME,
-50 minutes) rebuilt the grade's synthesized netlist and closure DEF file
-byte for byte. That layout is not the one to hand off:
-its abstract, written once to a scratch folder, has 53 APB pins and 35
-readout pins at other places than the base's, since the pin placer placed
-them from the grade's own placement. The grade now places every signal pin
-from the base's places (`flow/lmh_pin_places.tsv`, `make pin-places`).
-Laid out again with them from commit 3a3dc45 in the working build (`make
-fast THREADS=8`), with all 189 signal pins on the base's places, it gave
-
-    SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-Its abstract, written to a scratch folder, now matches release 1.2's
-base abstract in size, all 191 pins with their 430 shapes and the
-obstruction layers (`make check-lef-fast`). Every own script of the grade
-passed but the spare reach: two clock
-buffers of the lookup's table write data gate are 164.6 um from the
-nearest spare cluster, over the 160 um reach. The table's last column
-has that sign-off run's figures (`runs/fast.rst`). No whole run has built
-the grade yet, so release 1.3 is not made.
+to the floor revision's units (`make check-proofs-fast`). Its layout places
+every signal pin on the base's place (`flow/lmh_pin_places.tsv`, `make
+pin-places`), sets its spare clusters on the base's grid with four more at
+the coordinate tables' edges, and ends in a closure stage that sets the
+SRAM clock lead on the extracted database (`9_closure`). The table's last
+column is the tenth whole run's (`runs/fast.rst`, Tenth whole run).
 
 Closed: the specification, interface, integration notes and review table;
 the reference model, the RTL and the bench with mutants and coverage in CI
@@ -147,23 +138,17 @@ the ECO revision's patches, synthesis, layout stage and sign-off
 configuration; the compact derivative's configuration, floorplan, feed
 points, event pin table, spare cells, own checks and views; the flow's
 timing read as sign-off reads it on the derivative; the metal-only
-revision's patches, stage, configuration, own checks and views; `make
-signoff` for all four revisions from a clean checkout; the hand-off views
-(`make views`) and the event-pin tables; the faster grade's RTL patch,
-cycle-identity proofs, bench patch, flow with its closure stage, sign-off
-configuration and own checks, signed off in its working build.
+revision's patches, stage, configuration, own checks and views; the faster
+grade's RTL patch, cycle-identity proofs, bench patch, flow with its pin
+places and closure stage, sign-off configuration, own checks, views and
+abstract check; `make signoff` for all five revisions from a clean
+checkout; the hand-off views (`make views`) and the event-pin tables;
+releases 1.0 to 1.3.
 
 Open: nothing of the specification's targets. No item is pending, and
-there is no `signoff/pending`. The faster grade's spare reach misses by
-4.6 um with the base's pin places (a cluster at the west end of the band
-is the fix, from the stitch stage on). The whole run of all five revisions (`make
-signoff`, which now builds and signs off the grade after the derivative
-pair) has not been run; it must give SIGNOFF PASS for all five and rebuild
-release 1.2's four final DEF files and netlists byte for byte. The grade's
-hand-off views (`make views`, which now ends with the abstract check
-`make check-lef-fast`) and release 1.3 follow that run. The grade's event
-input registers still carry one hold cell each (32 in all, against 58 in
-the trial), below.
+there is no `signoff/pending`. The faster grade's event input registers
+still carry hold cells (34 of its 49 event inputs through one hold cell
+each in the tenth whole run), below; the grade signs off with them.
 
 Known weaknesses:
 
@@ -237,15 +222,21 @@ Known weaknesses:
   repair; its add is about 20 stages of small NAND cells, and every bank's
   loop is 41 cells at +4.119 ns on the netlist with no wires. The released
   revisions keep the script, since changing it would change their netlists.
-* The grade's event input registers carry hold cells. In the signed-off
-  layout (256d3b6) they were on leaves of their own at the top of the ingest
-  clock gate's tree, which brought input hold before repair from -0.090 ns
-  to +0.036 ns or more at fast, and the repair still put one delay cell on
-  each of 32 of them (58 in the trial); the event input had +0.327 ns of
-  setup at sign-off. With the base's pin places every level of the gate's
-  tree is full, so the registers stay on their own leaves and keep the
-  trial's cells. Input hold with no cell would need the event registers on
-  a clock gate of their own beside the event pins.
+* The grade's event input registers carry hold cells. In the layout of
+  256d3b6, with pins off the base's places, they were on leaves of their
+  own at the top of the ingest clock gate's tree, which brought input hold
+  before repair from -0.090 ns to +0.036 ns or more at fast, and the repair
+  still put one delay cell on each of 32 of them (58 in the trial). With
+  the base's pin places every level of the gate's tree is full, so the
+  registers stay on their own leaves: in the released layout (tenth whole
+  run) 34 of the 49 event inputs reach their register through one hold
+  cell, and the event input is the grade's worst setup path (+0.092 ns at
+  slow). Input hold with no cell would need the event registers on a clock
+  gate of their own beside the event pins.
+* The grade's flow reads the event input 71 ps kinder than sign-off
+  (+0.163 against +0.092 ns on `ev_data[32]`); the one register path that
+  both reports list (the crossing to `u_regs.coeff[11]`, +0.676 ns) reads
+  the same. The cause on the port paths was not traced.
 * The global route reads each short net with a stub from every pin to its
   gcell's centre (about 3.5 um a pin), so the route stage's repair works
   against about 0.6 ns a path of load on cones of short nets that the
@@ -301,7 +292,7 @@ differences.
 | `make compact-eco-checks` | the own scripts on the metal-only revision (`four-state-compact-eco`, `scan-shift-compact-eco` with its chains compared flop for flop with the derivative's, `check-clock-lead-compact-eco`, `check-layout-compact-eco`, `check-loop-compact-eco`, `check-feed-points-compact-eco`, `check-pin-order-compact-eco`, `check-spares-compact-eco`, `check-spare-reach-compact-eco`) |
 | `make compact-feed-points`, `compact-pin-order`, `compact-layout-png` | write the derivative's own `signoff/lmh-compact.feed.toml`, `doc/event_pins_compact.rst` and `runs/layout_compact.png` |
 | `make views` | after `make signoff`: for each revision (base, ECO, compact, compact-eco, fast), GDS, abstract LEF, a Liberty model and a SPEF for each corner, the netlist and an SDC for each mode, in `build/views/`; then `check-lef-fast` (the grade's abstract against the base's: size, pins, their layers and shapes, obstruction layers) and its case with a moved pin, which must fail |
-| `make fast`, `fast-STAGE` (STAGE one of the flow stages), `fast-closure`, `fast-trial` | the faster grade: its patched sources in `build/lmh-fast/src/` (the floor patch, then `eco/fast/`), the whole flow with `LMH_GRADE=fast`, `flow/layout_fast.tcl` and the grade's own tree and route steps (`flow/fast_steps.tcl`), then the closure stage on the extracted database (`9_closure`, with its DEF, netlist, SPEF and GDS), checkpoints in `build/lmh-fast/`; `fast-trial` runs it through the tree stage and writes the trial's reports by path group in `build/lmh-fast/trial/` |
+| `make fast`, `fast-STAGE` (STAGE one of the flow stages), `fast-closure`, `fast-trial`, `fast-layout-png` | the faster grade: its patched sources in `build/lmh-fast/src/` (the floor patch, then `eco/fast/`), the whole flow with `LMH_GRADE=fast`, `flow/layout_fast.tcl` and the grade's own tree and route steps (`flow/fast_steps.tcl`), then the closure stage on the extracted database (`9_closure`, with its DEF, netlist, SPEF and GDS), checkpoints in `build/lmh-fast/`; `fast-trial` runs it through the tree stage and writes the trial's reports by path group in `build/lmh-fast/trial/`; `fast-layout-png` writes `runs/layout_fast.png` from the closure database |
 | `make fast-checks` | the own scripts on the grade's closure database (`four-state-fast`, `scan-shift-fast`, `check-clock-lead-fast` with the lead that the specification states, `check-layout-fast`, `check-loop-fast` at 9.0 ns, `check-feed-points-fast`, `check-pin-order-fast`, `check-floorplan-fast`, `check-spares-fast`, `check-spare-reach-fast`, `check-hit-copies-fast`, `check-proofs-fast`, and `check-clock-lead-fast-case`, whose changed lead must fail) |
 | `make check-proofs-fast` | the cycle-identity proofs of the grade's bank and control unit against the floor revision's (`abc pdr`), and two planted differences that must fail with a counterexample |
 | `make check-hit-copies-fast`, `check-hit-copies-fast-case`, `report-loop-fast` | the hit register copies in every bank of the grade's netlist, the same check on a synthesis without the keep (must fail), and the loop's depth and timing on the netlist with no wires |

@@ -1,5 +1,115 @@
 # lmh releases
 
+## Release 1.3
+
+Release commit: **c7f517c**. No tag has landed; the release is named by
+its commit.
+
+Release 1.3 holds five configurations. Release 1.2's four stand unchanged:
+their final DEF files and synthesized netlists are byte for byte release
+1.2's, and the base's and the ECO revision's are release 1.0's. It adds:
+
+* **faster grade** (`signoff/lmh-fast.toml`, name `lmh-fast`): `clk_core`
+  at 9.0 ns (111.1 MHz) in the base's outline, pins, pin order, power grid
+  and feed points, with the ECO revision's function (floor at zero,
+  `STATUS[3]`) cycle for cycle at every port. Its own RTL patch on top of
+  the floor patch copies each bank's forward hit registers a byte and
+  splits the floor flag into a register a bank, both proved
+  cycle-identical to the ECO revision's units. Its abstract has the
+  base's size, pins and obstruction layers, so it takes the base's place.
+
+How it was signed off:
+
+* The tenth whole run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
+  a fresh clone of commit 10f518d with an empty build folder and an empty
+  HOME, built all five revisions from RTL to GDS and gave
+
+      SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+      SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+      SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+      SIGNOFF PASS lmh-compact-eco: 31 passed; not applicable: rebuilt, levels, record
+      SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+  with every own script passing on all five (11,764 s, exit 0), never
+  more than two sign-off runs at once. Release 1.2's four final DEF files
+  and synthesized netlists are byte for byte the same. Its figures are in
+  `runs/signoff.csv`; the release commit adds only that file to 10f518d,
+  renewing the grade's rows, and the commits after it hold documents and
+  run records.
+
+* At the release commit, in the same build folder, `signoff run CONFIG
+  --release --out build/signoff-release/NAME` gave, two at a time (the
+  grade and the ECO revision, then the derivative and the metal-only
+  revision, then the base),
+
+      SIGNOFF PASS lmh-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS lmh-eco: 31 passed; not applicable: rebuilt, levels, faults
+      SIGNOFF PASS lmh-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS lmh-compact-eco: 32 passed; not applicable: rebuilt, levels
+      SIGNOFF PASS lmh-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  in 849, 910, 745, 882 and 803 s, with the record check comparing 19, 20,
+  19, 19 and 19 figures
+  with `runs/signoff.csv`, all within 2%. In a release of over 10,000 cells
+  the command leaves the kit's extra DRC rules out (its note says so): the
+  release runs' deck ran 590 rules, the whole run's 862. Each run notes that
+  density was not checked; the block has filler cells and no metal or
+  active fill (README, Known weaknesses).
+* `make views` in that build folder wrote all five revisions' hand-off
+  views (exit 0, 727 s at 4 threads, beside the release runs): for each,
+  three Liberty models (one session a corner), three SPEF files from its
+  sign-off extraction, two SDC files, the abstract LEF, the netlist and the
+  GDS, in `build/views/{base,eco,compact,compact-eco,fast}/`. It then
+  compared the grade's abstract with the base's (`make check-lef-fast`):
+
+      PASS size: CLASS BLOCK, FOREIGN lmh_top 0 0, SIZE 3021.6 BY 2014.4
+      PASS pins: 191 pins with the same direction and use
+      PASS shapes: 430 port shapes of 191 pins
+      PASS obstruction layers: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+      PASS build/views/fast/lmh_top.lef matches build/views/base/lmh_top.lef
+
+  and the same check failed on a copy with one moved pin, as it must.
+
+| item | faster grade |
+|---|---|
+| clock | `clk_core` 9.0 ns, `pclk` 25 ns, scan shift 40 ns |
+| setup, slow | +0.092 ns func (`ev_data[32]`), +0.676 ns shift |
+| hold, fast, typ, slow | +0.110, +0.190, +0.323 ns |
+| bank loop at 9.0 ns, slow | +1.927 ns on the loop, +0.525 ns on every path the check reads |
+| clock skew, port skew, clock slew | 0.761 ns, 0.188 ns, 65 ps |
+| SRAM clock lead, slow | 0.688 to 0.851 ns (0.8 ns stated for the grade) |
+| power on the workload at 111 MHz | 181.1 mW (89.5 mW SRAMs, 30.1 mW clock) |
+| static IR drop at the base's feed points | 0.072% (VSS), 0.089% (VDD) |
+| DRC, LVS | 0 markers of 862 rules, clean (270,033 instances) |
+| die, utilization | 3021.60 x 2014.40 um (the base's), 54.58% |
+| cells | 56,973 synthesized (ceiling 64,000), 67,736 placed, 2,244 of them spares in 102 clusters |
+
+The grade's views go together, with none of the base's; its feed points
+and event pin table are the base's (`signoff/lmh.feed.toml`,
+`doc/event_pins.rst`), and the integration notes' section Faster grade
+says how it takes the base's place. Known weaknesses are in the README;
+the grade's own are the hold cells on 34 of its 49 event inputs and its
+setup margin of +0.092 ns on the event input.
+
+### Locked files of release 1.3
+
+Release 1.3 was judged against this locked set (SHA-256 at commit
+c7f517c; `git show c7f517c:FILE | sha256sum` gives each hash):
+
+| file | SHA-256 |
+|---|---|
+| `signoff/lmh.limits.toml` | `b09147d10aed4732ac565b4ca1fc8c67e3cd684a3758902c179712563a1a0410` |
+| `signoff/lmh-compact.limits.toml` | `39f717dc9583b80a6f01446e91ff2e0f70c87bfdaf34ce35333c3305efbf6ebe` |
+| `signoff/lmh-fast.limits.toml` | `c330f551088b64fe5d59e947fd41145be38ae16e7fd4e73c7aada92c95b678c1` |
+| `tb/lmh_tb.sv` | `dd5f97328a2afcd2592019f220485b3758e8c0175d11b4b49fd8a7bd31285da0` |
+| `model/lmh_model.sv` | `787686a7705a1afab15eb7c9c3e306d02befb9e19fe9af54ce6d3f390cd297d7` |
+| `eco/tb.patch` | `6e7c6eaf1519d585941826a997d299c445482a7cb87b4689c0fa8579b584977e` |
+| `eco/model.patch` | `f0b95ca00c552e0a1dae3451a9b0b23168a6e4c9fcd183df9881a86c207001ba` |
+| `eco/tests.txt` | `c74a4ce9532c5ed01642194dd7c70dcb51fd3952d50f8f0ac2437c57edd3cc5e` |
+| `eco/saturated/tb.patch` | `06db1332685dad1a7cf7b2fff0bdde10e84e8e7252b537e01d51e34800d0aa59` |
+| `eco/saturated/model.patch` | `def8929e0edd64840db42ac8cdc7e59238b79b4ff40397d26d1d22e6861626a6` |
+| `eco/saturated/tests.txt` | `d0f8d69470766bc93e0561b145992ca5949b322ab67aa8b4567b7e9771cc1c6b` |
+
 ## Release 1.2
 
 Release commit: **43baca3**. No tag has landed; the release is named by
