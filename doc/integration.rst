@@ -56,7 +56,8 @@ corner, as for any sink of its own tree.
 
 In scan shift both clocks run at 25 MHz, ``scan_en`` and ``scan_mode`` are
 1, and the eight chains are ``scan_in[i]`` to ``scan_out[i]``: chains 0 to
-6 on ``clk_core``, chain 7 on ``pclk``. The SRAMs are neither read nor
+6 on ``clk_core``, chain 7 on ``pclk``, and ``core_rst_n`` and ``presetn``
+are held high for the whole shift. The SRAMs are neither read nor
 written while ``scan_en`` is high, but a capture cycle can write a word, so
 software loads the tables and clears the bins after a test with capture
 cycles.
@@ -64,9 +65,10 @@ cycles.
 Resets
 ------
 
-Both resets may be asserted at any time. ``core_rst_n`` must stay low for
-16 ``clk_core`` cycles and at least 4 ``pclk`` cycles, ``presetn`` for 4
-``pclk`` cycles. The block synchronizes both.
+Both resets may be asserted at any time in functional mode.
+``core_rst_n`` must stay low for 16 ``clk_core`` cycles and at least 4
+``pclk`` cycles, ``presetn`` for 4 ``pclk`` cycles. The block synchronizes
+both.
 
 Power
 -----

@@ -308,6 +308,12 @@ Outcomes where requests meet
    * - marker reaching E4 at the action edge of ``swap_arm``
      - the marker sees the arm as it was before that edge, so it does not
        swap, and the arm is set
+   * - ``RING_PITCH``, ``RING_OFFSET``, ``RADIAL_SCALE``, ``AXIAL_SCALE``
+       or ``AXIAL_OFFSET`` written while events are in flight
+     - an event uses the value that the register holds before its edge E2
+       (ring pitch), E3 (ring offset), E(8+N) (both scales) or E(9+N)
+       (axial offset) of the specification's *Pipeline*, so an event whose
+       edge is the action edge uses the old value
    * - counter write at the edge of an increment
      - the counter reads 0 afterwards
    * - any APB transfer while the core is in reset

@@ -163,7 +163,9 @@ data and is folded into ``RADIAL_SCALE`` by software.
 
 The number of iterations is a build parameter, ``CORDIC_ITERATIONS``, from
 10 to 13. It is set to 10 (see Size). Ten iterations resolve the angle to
-0.1 degree, against angular bins of 5.6 degrees.
+within 0.17 degree on lines of 4096 coordinate units or longer, against
+angular bins of 5.6 degrees. The truncating shifts make shorter lines
+coarser (within 0.28 degree from 1024 units and 0.7 degree from 256).
 
 Bin map
 ~~~~~~~
@@ -303,7 +305,8 @@ port's input delay leaves too little of the cycle for a 32-bit count at
 E0.
 
 The pipeline is *drained* when no register from E0 to E(16+N) holds a
-valid event.
+valid event. An event whose eight corners are all dropped counts as valid
+up to E(16+N).
 
 Accumulate bank
 ~~~~~~~~~~~~~~~
@@ -469,8 +472,10 @@ acknowledge is low, and it has seen the synchronized request low since its
 own reset. At the action edge it carries out a register access and raises
 the acknowledge, with the read data and the error flag in registers
 without reset. A table access raises the acknowledge three edges after
-the action edge, once the SRAM has been read or written. The acknowledge
-falls at the first edge at which the synchronized request is low.
+the action edge, once the SRAM has been read or written. A table access
+that ends with ``apb_slverr`` raises the acknowledge at the action edge,
+as a register access does. The acknowledge falls at the first edge at
+which the synchronized request is low.
 
 The APB side synchronizes the acknowledge and the core's reset state with
 two registers each; both synchronizers are set to 1 by ``presetn``. Its
@@ -521,7 +526,7 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` and ``presetn`` are active low and may be asserted at any
-time.
+time in functional mode.
 
 * ``core_rst_n`` passes through a two-register synchronizer without
   asynchronous clear, for both assertion and release, and then through one
