@@ -708,10 +708,8 @@ saturate after 8192 x 32768 / 1.111 x 10^8 = 2.42 s. Frames of preview are
 kept shorter than that.
 
 The grade's setup slack at the slow corner, measured on its released
-database (the tenth whole run, commit 10f518d) with its extraction, as the
-flow reads it (``scripts/report_groups.tcl``). Sign-off reads the event
-input at +0.092 ns (``ev_data[32]``), 71 ps less than the flow; the
-crossing paths read the same in both (+0.676 ns):
+layout (rebuilt in the eleventh whole run, commit 240dfd7) with its
+extraction, the constraints read after it (``scripts/report_groups.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -719,11 +717,11 @@ crossing paths read the same in both (+0.676 ns):
    * - path
      - slack at 9.0 ns
    * - event input, pin to register (2.2 ns left inside)
-     - +0.163 ns
+     - +0.092 ns
    * - ``ev_ready`` output
-     - +1.105 ns
+     - +1.175 ns
    * - readout ports
-     - +0.792 ns
+     - +0.721 ns
    * - bank SRAM read, clock to read register (0.8 ns lead)
      - +0.510 ns
    * - coordinate SRAM read

@@ -77,10 +77,11 @@ proc read_constraints {} {
   # The scan enable itself is static in both modes, so its own paths to the scan and clock gate enables are
   # bounded by the shift period alone, over the 10 ns crossing bound. Shift paths from flop to flop stay timed.
   set_max_delay 40.0 -from [get_ports scan_en]
-  # Port budgets count from the mean register arrival, which the flow reads with all three corners loaded and
-  # sign-off with one: the APB inputs missed hold by up to 0.036 ns at the fast corner after a repair at a
-  # 0.05 ns margin, and kept only 0.047 ns with 0.1 ns more uncertainty and a 0.1 ns margin. The flow holds
-  # pclk to 0.15 ns more hold uncertainty than the specification's 1.0 ns.
+  # Port budgets count from the register nearest the mean clock arrival, which the flow chooses when it reads the
+  # constraints, before the parasitics, and sign-off after its extraction: the APB inputs missed hold by up to
+  # 0.036 ns at the fast corner after a repair at a 0.05 ns margin, and kept only 0.047 ns with 0.1 ns more
+  # uncertainty and a 0.1 ns margin. The base's flow holds pclk to 0.15 ns more hold uncertainty than the
+  # specification's 1.0 ns.
   set_clock_uncertainty -hold $::pclk_hold_uncertainty [get_clocks pclk]
 }
 

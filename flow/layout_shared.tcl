@@ -17,8 +17,8 @@ set hold_repair_margin 0.15
 # kinder than sign-off. Here the flow reads as sign-off does, and the extra hold sent twelve delay cells onto the
 # paths from apb_sel and apb_enable to apb_slverr, shared with paths that needed them: apb_slverr missed setup by
 # 0.150 ns at sign-off with 2.5 ns of hold slack left at the fast corner. These layouts take the
-# specification's 1.0 ns. The flow still reads input paths about 0.11 ns harsher than sign-off for setup, since
-# its port delays refer to the mean register arrival with all three corners loaded.
+# specification's 1.0 ns. The flow's stages read the constraints before the parasitics, so their port delays
+# refer to a register chosen on delays without wires, and port paths read tens of ps off sign-off's, either way.
 set pclk_hold_uncertainty 1.0
 
 # SPARE CELLS

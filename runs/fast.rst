@@ -603,15 +603,61 @@ Release 1.2's four final DEF files and synthesized netlists came out byte
 for byte in the same run. The layout picture ``runs/layout_fast.png`` is
 this run's closure database (``make fast-layout-png``).
 
+Port paths in the flow
+----------------------
+
+Traced on the eleventh whole run's build (commit 240dfd7, the same layout;
+scratch sessions, not committed). The grade's constraints give each port
+delay ``at_mean_arrival``: the clock pin of the register whose arrival is
+nearest the mean, chosen from the delays loaded when the SDC is read. The
+closure stage, like every stage of the flow, reads the SDC before any
+parasitics, so it picks a register on delays without wires; sign-off
+reads its extraction first. The event input on the grade's closure
+database, at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - reference register (late arrival at slow)
+     - ``ev_data[32]``
+   * - SDC, then the extraction, three corners (the closure stage)
+     - ``gen_bank[4].u_bank.written_address[0]_reg`` (2.823 ns)
+     - +0.163 ns
+   * - the extraction, then the SDC, three corners
+     - another register at the mean
+     - +0.092 ns
+   * - the extraction, then the SDC, slow alone
+     - ``u_transform_b.product_translation[1][5]_reg`` (2.894 ns)
+     - +0.092 ns
+
+The mean is 2.756 ns midway between early and late at slow (2.894 ns late
+with the 5% derate), so the closure stage's register clocks 71 ps early,
+and every ``clk_core`` port path reads 71 ps off sign-off's: inputs kinder
+(``ev_data[32]`` +0.163 against +0.092 ns), outputs harsher (``ev_ready``
++1.105 against +1.176 ns). On ``pclk`` the offset is 130 ps (``apb_rdata``
+from the APB inputs +3.056 against +3.186 ns). Three corners loaded in
+place of one move the reference by less than 2 ps on the derivative
+(+0.665 against +0.667 ns on its event input), against 76 ps for the
+order there (+0.741 ns with the SDC first).
+
+Sign-off's own slow session replayed (its Liberty, database and
+extraction, ``flow/lmh_fast_func.sdc`` read after the extraction) reads
+``ev_data[32]`` at +0.092 ns, sign-off's figure, and the ten worst paths
+from register to register of each group (recovery, crossings, ``clk_core``
+and ``pclk``) read to the picosecond as the closure stage reads them: the
+flow's extraction, scaled a corner, is sign-off's.
+
+``scripts/report_groups.tcl`` now reads the SDC after the parasitics, so
+its port groups read as sign-off's; on the same database it gives the event
+input +0.092 ns, readout ports +0.721 ns and ``ev_ready`` +1.175 ns, and
+every other group as before. The flow's stages still read the SDC first:
+the route stage's repair works on port paths against a register chosen
+without wires. Changing that changes every revision's layout, so it stays
+open (README, Known weaknesses).
+
 What was not checked
 --------------------
-
-* The flow reads the event input 71 ps kinder than sign-off (+0.163
-  against +0.092 ns on ``ev_data[32]``). Sign-off's report lists five paths
-  a group, so the one register path that both list is the crossing path
-  (+0.676 ns in both); the flow's ten worst register paths were not
-  compared with sign-off's in this run, and the cause of the difference on
-  the port paths was not traced.
 
 * Before the tenth whole run the grade's views were written twice to
   scratch folders from the sign-off runs' extractions, and the abstract

@@ -10,7 +10,6 @@ file mkdir [file dirname $out]
 read_corners
 read_db $::env(REPORT_DB)
 set ::clock_tree_built $::env(REPORT_TREE)
-read_sdc [set ${mode}_sdc]
 set_parasitics
 # A routed database is read with its extraction, one SPEF a corner named PREFIX_CORNER.spef.
 if {[info exists ::env(REPORT_SPEF_PREFIX)] && $::env(REPORT_SPEF_PREFIX) ne ""} {
@@ -20,6 +19,10 @@ if {[info exists ::env(REPORT_SPEF_PREFIX)] && $::env(REPORT_SPEF_PREFIX) ne ""}
 } else {
   estimate_parasitics -placement
 }
+# The SDC comes after the parasitics, as in sign-off: its port delays count from the register whose clock arrival
+# is nearest the mean, and that register is chosen on the delays loaded when the SDC is read. Read before the
+# extraction, the grade's closure database took a register 71 ps early at slow, and every port path read 71 ps kind.
+read_sdc [set ${mode}_sdc]
 
 # PATHS
 report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -format summary \
