@@ -25,6 +25,7 @@ include mk/spares.mk
 include mk/fast.mk
 include mk/proofs.mk
 include mk/lef_check.mk
+include mk/antenna.mk
 
 # FUNCTION
 check-function:

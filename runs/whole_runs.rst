@@ -599,3 +599,76 @@ DRC deck ran 590 rules, and each run notes that density was not checked.
 at 4 threads) and ended with the grade's abstract check, which passed
 (size, 191 pins with 430 shapes, obstruction layers against the base's
 abstract) and failed on its moved-pin case, as it must.
+
+Eleventh whole run (commit 240dfd7)
+-----------------------------------
+
+Commit 240dfd7 differs from release 1.3 in documents only. ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` ran on a fresh clone with an empty build
+folder and an empty HOME, with scratch timing sessions and the stricter
+antenna probe (below) on the machine beside it, which made it slower than
+the tenth: the base reached GDS 47 minutes in, the grade's closure stage
+62 minutes, the ECO and metal-only stages 69; the first sign-off pair ended
+134 minutes in, the second 179, the grade 226. ``make signoff`` ended after
+13,959 s with exit 0.
+
+Verdicts::
+
+   SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lmh-compact-eco: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own script passed on all five revisions, and ``--record`` left
+``runs/signoff.csv`` unchanged: every figure of all five rows equals the
+tenth run's. The earlier builds were no longer on the machine, so the
+layouts were not compared byte for byte with the tenth run's; this run's
+SHA-256, for the next comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``build/lmh/8_final.def``
+     - ``6422e304b09a5ce26da29b13be6586234426cefeedc8f2969dab711101cc36e1``
+   * - ``build/lmh-eco/9_eco.def``
+     - ``f716cbdc643f7e4bb9ceb7e4ad454f81568763428abd42ef7e405e1fba716ae5``
+   * - ``build/lmh-compact/8_final.def``
+     - ``e74feef1cbfc5b86f670bf3a3d31138f5833bb1ce25202bc53ecd044056fe2f1``
+   * - ``build/lmh-compact-eco/9_eco.def``
+     - ``d8e846cefb6b25a8bb47e2de1d1574f46de4a49afc085a0cee2ee618b0febbc0``
+   * - ``build/lmh-fast/9_closure.def``
+     - ``3e215d1e6df34ddd1bef59d73b3fecaf0ab096336ca38cd0535f575f8d549e18``
+   * - ``build/lmh/1_synth.v``
+     - ``dd50fe116b85994ce14b3c1ad049deba20c79765581fd176411720435e248661``
+   * - ``build/lmh-eco/1_synth.v`` and ``build/lmh-compact/1_synth.v``
+     - ``fa0469a5b5e5cfc29890aaf7bbcb7d4811a07cba646aed1f24e8ee11e3753a6d``
+   * - ``build/lmh-compact-eco/1_synth.v``
+     - ``30c2adec6feb9aa691061ed50c25ab8961740be9c79392f03ed6badb1dbf281d``
+   * - ``build/lmh-fast/1_synth.v``
+     - ``a3e37cb494ff5c77448266dc359c3aa765ed775fb1a9a3d338f7d728fc5b7ee5``
+
+Stricter antenna probe. ``scripts/antenna_strict.py`` (``make
+antenna-probe``, not part of ``make signoff``) ran the kit's antenna deck
+with the changes that the sign-off command's notes give for this kit on
+each GDS of this run, at two threads, 19 to 20 minutes each::
+
+   base (8_final.gds)             0 gates marked   ANTENNA PROBE PASS
+   ECO revision (9_eco.gds)       0 gates marked   ANTENNA PROBE PASS
+   compact derivative             0 gates marked   ANTENNA PROBE PASS
+   metal-only revision            0 gates marked   ANTENNA PROBE PASS
+   faster grade (9_closure.gds)   2 gate shapes    ANTENNA PROBE FAIL
+
+The grade's two marked shapes are the two gate fingers of input A of
+``_064720_`` (``sg13g2_nor2_1``, at 811, 1272 um) on net
+``lookup_a_x[4]``, at a cumulative ratio of 200.4 to Metal4 against the
+rule's 200, with no diode on the net (Metal4 alone gives 197.9). The
+sign-off command's antenna and DRC checks pass it, as does the flow's
+antenna check; the notes say a ratio up to 220 may stand. The grade is
+the probe's failing case. The base, the derivative and the grade ran
+through the script; the ECO and metal-only revisions and a first run of
+the grade ran by hand on the same deck, which the script writes byte for
+byte (compared), and the grade's two runs agree. A missing GDS ends the
+script with error 2.

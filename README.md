@@ -38,9 +38,10 @@ design review is in `doc/design_review.rst`.
 
 ## Status
 
-All five revisions are signed off. The tenth whole run (`make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 10f518d,
-empty build folder and HOME, 11,764 s, exit 0) gave
+All five revisions are signed off. The eleventh whole run (`make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 240dfd7,
+which differs from release 1.3 in documents only, empty build folder and
+HOME, 13,959 s, exit 0) gave
 
     SIGNOFF PASS lmh-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS lmh-eco: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -49,12 +50,15 @@ empty build folder and HOME, 11,764 s, exit 0) gave
     SIGNOFF PASS lmh-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with DRC and LVS in each, and every own script passed on all five
-(`runs/whole_runs.rst`). The four final DEF files and synthesized netlists
-of release 1.2 were rebuilt byte for byte, and the base's and the ECO
-revision's are release 1.0's. The first four columns below are the eighth
-run's figures, which the ninth and tenth runs left unchanged in
-`runs/signoff.csv`; the faster grade's column is the tenth run's. There is
-one level, so flat timing is the level's own timing.
+(`runs/whole_runs.rst`). Its `--record` left `runs/signoff.csv` unchanged:
+every figure of the five rows is the tenth run's. In the tenth run the
+four final DEF files and synthesized netlists of release 1.2 were rebuilt
+byte for byte, and the base's and the ECO revision's are release 1.0's;
+the eleventh run's hashes are recorded for the next comparison. The first
+four columns below are the eighth run's figures, which the ninth to
+eleventh runs left unchanged in `runs/signoff.csv`; the faster grade's
+column is the tenth run's, which the eleventh left unchanged. There is one
+level, so flat timing is the level's own timing.
 
 | target | specification | base | ECO revision | compact derivative | metal-only revision | faster grade |
 |---|---|---|---|---|---|---|
@@ -137,7 +141,8 @@ SRAM enables held in scan shift; hold of at least 0.05 ns at every corner;
 the ECO revision's patches, synthesis, layout stage and sign-off
 configuration; the compact derivative's configuration, floorplan, feed
 points, event pin table, spare cells, own checks and views; the flow's
-timing read as sign-off reads it on the derivative; the metal-only
+register paths read as sign-off reads them on the derivative and the
+grade; the metal-only
 revision's patches, stage, configuration, own checks and views; the faster
 grade's RTL patch, cycle-identity proofs, bench patch, flow with its pin
 places and closure stage, sign-off configuration, own checks, views and
@@ -148,7 +153,9 @@ releases 1.0 to 1.3.
 Open: nothing of the specification's targets. No item is pending, and
 there is no `signoff/pending`. The faster grade's event input registers
 still carry hold cells (34 of its 49 event inputs through one hold cell
-each in the tenth whole run), below; the grade signs off with them.
+each in the tenth whole run), one gate of the grade is at 200.4 against
+200 in the stricter antenna probe, and the flow's stages read port paths
+off sign-off's; all three are below, and the grade signs off with them.
 
 Known weaknesses:
 
@@ -180,12 +187,14 @@ Known weaknesses:
   the base, 6 in the derivative at the first global route, none at the
   incremental route after hold repair).
 * The derivative's flow reads register paths as sign-off does, to the
-  picosecond on the ten worst, but paths from input ports about 0.11 ns
-  harsher, since the flow picks the port delays' reference register with
-  all three corners loaded and sign-off with one. The base and the ECO
-  revision keep release 1.0's flow settings, so their final report, with
-  the kit's Liberty and now the scaled extraction, reads setup up to 0.32 ns
-  harsher than sign-off (+0.507 against +0.639 ns in the eighth whole run).
+  picosecond on the ten worst, but port paths off sign-off's, since its
+  stages read the constraints before the parasitics (below): on the
+  eleventh run's final database its event input reads +0.741 ns in the
+  flow's order and +0.665 ns with the extraction read first (+0.667 ns
+  with the slow corner alone). The base and the ECO revision keep release
+  1.0's flow settings, so their final report, with the kit's Liberty and
+  now the scaled extraction, reads setup up to 0.32 ns harsher than
+  sign-off (+0.507 against +0.639 ns in the eighth whole run).
 * The derivative meets setup by +0.180 ns at slow (transform B's partial
   products from the lookup's word register), less than release 1.0's
   +0.639 ns, and its spare reach is stated as 160 um: the grid gives
@@ -233,15 +242,32 @@ Known weaknesses:
   cell, and the event input is the grade's worst setup path (+0.092 ns at
   slow). Input hold with no cell would need the event registers on a clock
   gate of their own beside the event pins.
-* The grade's flow reads the event input 71 ps kinder than sign-off
-  (+0.163 against +0.092 ns on `ev_data[32]`); the one register path that
-  both reports list (the crossing to `u_regs.coeff[11]`, +0.676 ns) reads
-  the same. The cause on the port paths was not traced.
+* The flow's stages read the constraints before any parasitics, so each
+  port delay refers to a register chosen on delays without wires (the
+  SDC's `at_mean_arrival`), and port paths read off sign-off's. On the
+  grade's closure database `clk_core` ports read 71 ps off (`ev_data[32]`
+  +0.163 against +0.092 ns, `ev_ready` +1.105 against +1.176 ns) and
+  `pclk` ports 130 ps, while the ten worst register paths of each group
+  read as sign-off's to the picosecond (`runs/fast.rst`, Port paths in the
+  flow). The route stage's repair works against that reference. Reading
+  the SDC after the parasitics in each stage would change every revision's
+  layout and is not done; `scripts/report_groups.tcl`, which measures the
+  grade's budget table, reads it after them.
 * The global route reads each short net with a stub from every pin to its
   gcell's centre (about 3.5 um a pin), so the route stage's repair works
   against about 0.6 ns a path of load on cones of short nets that the
   routed wires do not have (`runs/fast.rst`). On the grade it resized 61
   cells and added 57 buffers that the extraction would not have asked for.
+* A stricter antenna probe (`make antenna-probe`,
+  `scripts/antenna_strict.py`: the kit's antenna deck with the changes
+  that the sign-off command's notes give for this kit, not part of `make
+  signoff`) marks nothing on the base, the ECO revision, the derivative and
+  the metal-only revision, and fails on the grade: input A of `_064720_`
+  (`sg13g2_nor2_1`, net `lookup_a_x[4]`) at a cumulative ratio of 200.4
+  to Metal4 against 200, with no diode (`runs/whole_runs.rst`, eleventh
+  run). Sign-off's antenna and DRC checks pass it, and the notes allow a
+  ratio up to 220; a diode on that net would need a new layout of the
+  grade.
 * The route stage tunes the SRAM clock lead at global route, where the
   groups read 0.07 ns higher to 0.25 ns lower than after routing. The
   grade's closure stage sets the lead on the extraction; the released
@@ -298,6 +324,7 @@ differences.
 | `make check-hit-copies-fast`, `check-hit-copies-fast-case`, `report-loop-fast` | the hit register copies in every bank of the grade's netlist, the same check on a synthesis without the keep (must fail), and the loop's depth and timing on the netlist with no wires |
 | `make check-floorplan-fast`, `check-feed-points-fast`, `check-pin-order-fast`, `check-early-fast` | the grade's floorplan, feed points and event pins against the base's files, and `signoff run --early` on its placed database |
 | `make check-function`, `check-function-eco`, `check-function-compact-eco`, `check-function-fast` | the function checks of `signoff` on each function (the metal-only revision's with the faults check; the grade's at 9.0 ns) |
+| `make antenna-probe`, `antenna-probe-REVISION` (base, eco, compact, compact-eco, fast) | after `make signoff`: the stricter antenna probe on each revision's GDS (`scripts/antenna_strict.py`, about 20 minutes each at two threads; not part of `make signoff`; use `make -k` to run past the grade, which fails it), reports in `build/antenna/` |
 | `make ci` | the CI checks |
 | `make model` | the Murphi models of the bank pipeline and the APB handshake |
 | `make signoff` | every stage to GDS for the base, the ECO revision, the compact derivative and its metal-only revision, and the faster grade (the derivative's and the grade's flows beside the other two), the whole sign-off run on each, at most two at a time (the base and the ECO revision, then the derivative and the metal-only revision, then the grade), and the own scripts on each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
