@@ -223,3 +223,7 @@ The faster grade was reviewed again after its trial: the requirements, the plan'
      - low
      - The clamp keeps all four results.
      - the bank's proof, whose inputs are free
+   * - 39. The constraints give each port delay from the register nearest the mean clock arrival, chosen from the delays loaded when the SDC is read. The flow's stages read the SDC before any parasitics, so their port paths count from a register chosen without wires: on the grade 71 ps early at slow on ``clk_core`` and 130 ps on ``pclk``, against sign-off, which reads its extraction first.
+     - medium
+     - ``scripts/report_groups.tcl``, which measures the grade's budget table, reads the SDC after the parasitics. The stages keep their order, since a change would re-lay every revision; the grade signs off with its port paths (event input +0.092 ns).
+     - the event input read three ways on the grade's closure database and sign-off's slow session replayed, ten worst register paths a group to the picosecond (runs, Port paths in the flow)
