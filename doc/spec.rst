@@ -163,9 +163,9 @@ data and is folded into ``RADIAL_SCALE`` by software.
 
 The number of iterations is a build parameter, ``CORDIC_ITERATIONS``, from
 10 to 13. It is set to 10 (see Size). Ten iterations resolve the angle to
-within 0.17 degree on lines of 4096 coordinate units or longer, against
+within 0.18 degree on lines of 4096 coordinate units or longer, against
 angular bins of 5.6 degrees. The truncating shifts make shorter lines
-coarser (within 0.28 degree from 1024 units and 0.7 degree from 256).
+coarser (within 0.29 degree from 1024 units and 0.7 degree from 256).
 
 Bin map
 ~~~~~~~
